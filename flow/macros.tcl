@@ -25,10 +25,15 @@ proc track_above {y} {
 }
 
 # Place a row from the west, returning where it ends
-# Each macro starts on the next site at or after the given point, so that neighbours never overlap.
+# Each macro starts on a site, so that neighbours never overlap. Neighbours either abut or stand at least 3.2 um
+# apart, since the buried n-layers of two memories must be joined or kept apart by NBL.c.
 proc place_row {x y orientation names} {
   foreach name $names {
-    set x [expr {ceil($x / 0.48 - 1e-6) * 0.48}]
+    set snapped [expr {ceil($x / 0.48 - 1e-6) * 0.48}]
+    if {$snapped - $x > 1e-6} {
+      set snapped [expr {ceil(($x + 3.2) / 0.48 - 1e-6) * 0.48}]
+    }
+    set x $snapped
     place_macro -macro_name $name -location [list $x $y] -orientation $orientation -exact
     set x [expr {$x + [lindex [macro_size $name] 0]}]
   }
