@@ -177,6 +177,7 @@ module dongola_core
     .samp_rst_n(samp_rst_n),
     .clk(clk),
     .rst_n(sample_rst_n),
+    .frame_rst_n(datapath_rst_n),
     .test_mode(test_mode),
     .samp_strobe(samp_strobe),
     .samp_i(samp_i),

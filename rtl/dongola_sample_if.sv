@@ -4,6 +4,7 @@ module dongola_sample_if (
   input  logic samp_rst_n,
   input  logic clk,
   input  logic rst_n,
+  input  logic frame_rst_n,
   input  logic test_mode,
   input  logic samp_strobe,
   input  logic [11:0] samp_i,
@@ -69,12 +70,21 @@ module dongola_sample_if (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       acknowledge <= 1'b0;
-      frame_start <= 1'b0;
       strobe_drop <= 1'b0;
     end else begin
       acknowledge <= request_synced;
-      frame_start <= frame_wake;
       strobe_drop <= arrival && !frame_wake;
+    end
+  end
+
+  // Start the frame under the frame logic's own reset
+  // frame_wake has already set frame_busy and the detector's running flag, so a sample-interface reset arriving on
+  // that edge must not take frame_start or the sample away, or the frame never ends.
+  always_ff @(posedge clk or negedge frame_rst_n) begin
+    if (!frame_rst_n) begin
+      frame_start <= 1'b0;
+    end else begin
+      frame_start <= frame_wake;
     end
   end
 
@@ -86,8 +96,8 @@ module dongola_sample_if (
     .gated_clk(word_clk)
   );
 
-  always_ff @(posedge word_clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge word_clk or negedge frame_rst_n) begin
+    if (!frame_rst_n) begin
       sample_word <= '0;
     end else begin
       sample_word <= held_word;

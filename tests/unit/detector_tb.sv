@@ -54,6 +54,7 @@ module detector_tb;
     .samp_rst_n(sample_rst_n),
     .clk(clk),
     .rst_n(sample_rst_n),
+    .frame_rst_n(datapath_rst_n),
     .test_mode(1'b0),
     .samp_strobe(samp_strobe),
     .samp_i(samp_i),
