@@ -15,7 +15,7 @@ CONFIG = "signoff/dongola.toml"
 # Load, bench run, and the FIGURE names that bound its window
 LOADS = [
     ("full", "workload", None),
-    ("partial", "partial", None),
+    ("partial", "partial", ("partial_start_ns", "partial_end_ns")),
     ("idle", "idle", ("idle_start_ns", "idle_end_ns")),
 ]
 
@@ -33,8 +33,8 @@ def say(message):
 
 def windowed_config(folder, load, window):
     # Add the window in a configuration of its own
-    # The idle run prints the bounds of its gap as figures, while the other runs print none, so the window cannot
-    # stand in signoff/dongola.toml itself.
+    # The idle and partial runs print the bounds of their windows as figures, while the workload run prints none, so a
+    # window cannot stand in signoff/dongola.toml itself.
     path = os.path.join(folder, f"{load}.toml")
     with open(path, "w") as output:
         output.write(f"# Made by scripts/power_ratios.py for the {load} window\n")
@@ -77,11 +77,19 @@ def measure(load, run, window, arguments):
     if check.get("status") != "pass":
         reasons = [item.get("text", "") for item in check.get("items", []) if item.get("status") != "pass"]
         raise CannotRun(f"the power check did not pass ({check.get('status', 'not run')}): {'; '.join(reasons)[:400]}")
-    figures = result.get("figures") or check.get("figures", {})
-    power = figures.get("power_mw")
-    if not isinstance(power, (int, float)):
-        raise CannotRun(f"{report} has no power_mw")
-    say(f"{load}: {power:.3f} mW over {figures.get('workload_ns', 0):.0f} ns of the {run} run")
+    # Take the pads out
+    # The targets are set on core power, cells and memories, while signoff's total also holds the pad cells, whose
+    # output drivers charge the 10 pF board loads.
+    figures = check.get("figures") or {}
+    values = {}
+    for name in ("power_mw", "pad_power_mw"):
+        value = figures.get(name, {}).get("value") if isinstance(figures.get(name), dict) else figures.get(name)
+        if not isinstance(value, (int, float)):
+            raise CannotRun(f"{report} has no {name}")
+        values[name] = value
+    power = values["power_mw"] - values["pad_power_mw"]
+    say(f"{load}: core {power:.3f} mW (total {values['power_mw']:.3f} mW less pads {values['pad_power_mw']:.3f} mW) "
+        f"over {figures.get('workload_ns', {}).get('value', 0):.0f} ns of the {run} run")
     return power
 
 

@@ -41,6 +41,7 @@ DRAIN = 0x11
 IRQ = 0x12
 STATE = 0x14
 REUSE = 0x15
+WINDOW = 0x16
 HEADER = 0xF0
 SETTING = 0xF1
 
@@ -53,6 +54,10 @@ READY_RANDOM = 1
 READY_LOW = 2
 READY_MID_CHUNK_DROP = 3
 READY_STOP_IN_CHUNK = 4
+
+# Power window marks
+WINDOW_START = 0
+WINDOW_END = 1
 
 # Registers that the bench's configure task writes in every run, then per run
 COMMON_SETTINGS = {
@@ -451,8 +456,17 @@ def partial():
     case.check(560, chip_model.STATUS, 0x3F00)
     case.check(560, chip_model.BUSY_LOW)
 
+    # Mark the power window from the first frame with detection off to the last sample
+    # The detector takes DETECT_EN in frame cycle -1, so frame 560 already runs without it. Every
+    # frame of the window must then end before the sweep's earliest end in cycle 263.
+    case.event(560, WRITE, FRAME_HWM, 0)
+    case.event(560, WINDOW, WINDOW_START)
+    case.event(case.length, WINDOW, WINDOW_END)
+    case.event(case.length, CHECK, FRAME_HWM, 0xFF000000)
+
     # Check the register path and the first channel's state at the end
-    case.event(800, BACK_TO_BACK, 4)
+    # The reads stop the strobe, so they come after the window.
+    case.event(case.length, BACK_TO_BACK, 4)
     case.check(case.length, chip_model.NOISE_FLOOR)
     case.check(case.length, chip_model.CHANNEL_DROPS)
     case.check(case.length, chip_model.STATUS, 0x3F00)
