@@ -21,6 +21,7 @@ CLOCKED := $(BUILD)/cts/dongola.odb
 GLOBAL := $(BUILD)/global/dongola.odb
 ROUTED := $(BUILD)/route/dongola.odb
 REPAIRED := $(BUILD)/eco/dongola.odb
+ELECTRICAL := $(BUILD)/eco_electrical/dongola.odb
 FINAL := $(BUILD)/final/dongola.odb
 GDS := $(BUILD)/final/dongola.gds
 
@@ -29,7 +30,8 @@ OPENROAD = openroad -no_init -no_splash -exit -threads $(THREADS)
 # Stages after placement run on 8 threads whatever THREADS says, so that their results repeat.
 PINNED_OPENROAD = THREADS=8 openroad -no_init -no_splash -exit -threads 8
 
-.PHONY: synth floorplan grid place check early picture clean-flow scan cts global route eco finish check-final routed-picture signoff
+.PHONY: synth floorplan grid place check early picture clean-flow scan cts global route eco eco-electrical finish check-final \
+  routed-picture signoff
 
 synth: $(SYNTH)
 floorplan: $(FLOORPLAN)
@@ -40,6 +42,7 @@ cts: $(CLOCKED)
 global: $(GLOBAL)
 route: $(ROUTED)
 eco: $(REPAIRED)
+eco-electrical: $(ELECTRICAL)
 finish: $(GDS)
 
 $(SYNTH): $(DESIGN_JSON) $(RTL_FILES) flow/synth.tcl flow/scan_flops.v
@@ -71,16 +74,21 @@ $(GLOBAL): $(CLOCKED) flow/global_route.tcl flow/report.tcl
 	mkdir -p $(@D)
 	$(PINNED_OPENROAD) -log $(@D)/global.log flow/global_route.tcl
 
-$(ROUTED): $(GLOBAL) flow/route.tcl flow/report.tcl
+$(ROUTED): $(GLOBAL) flow/route.tcl flow/incremental.tcl flow/report.tcl
 	mkdir -p $(@D)
 	$(PINNED_OPENROAD) -log $(@D)/route.log flow/route.tcl
 
-$(REPAIRED): $(ROUTED) flow/extract.tcl flow/eco.tcl flow/report.tcl $(SDC_FILE)
+$(REPAIRED): $(ROUTED) flow/extract.tcl flow/eco.tcl flow/incremental.tcl flow/report.tcl $(SDC_FILE)
 	mkdir -p $(@D)
 	EXTRACT_DB=$(ROUTED) EXTRACT_DIR=$(@D) $(PINNED_OPENROAD) -log $(@D)/extract.log flow/extract.tcl
 	$(PINNED_OPENROAD) -log $(@D)/eco.log flow/eco.tcl
 
-$(GDS) $(FINAL) &: $(REPAIRED) flow/finish.tcl flow/stream.py flow/fill.py
+$(ELECTRICAL): $(REPAIRED) flow/extract.tcl flow/eco_electrical.tcl flow/incremental.tcl flow/report.tcl $(SDC_FILE)
+	mkdir -p $(@D)
+	EXTRACT_DB=$(REPAIRED) EXTRACT_DIR=$(@D) $(PINNED_OPENROAD) -log $(@D)/extract.log flow/extract.tcl
+	$(PINNED_OPENROAD) -log $(@D)/eco.log flow/eco_electrical.tcl
+
+$(GDS) $(FINAL) &: $(ELECTRICAL) flow/finish.tcl flow/stream.py flow/fill.py
 	mkdir -p $(@D)
 	$(PINNED_OPENROAD) -log $(@D)/finish.log flow/finish.tcl
 
@@ -106,7 +114,7 @@ early: $(PLACED)
 
 clean-flow:
 	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/grid $(BUILD)/place $(BUILD)/scan $(BUILD)/cts $(BUILD)/global \
-	  $(BUILD)/route $(BUILD)/eco $(BUILD)/final
+	  $(BUILD)/route $(BUILD)/eco $(BUILD)/eco_electrical $(BUILD)/final
 
 picture: $(PLACED)
 	echo "read_db $(PLACED)" > $(BUILD)/place/def.tcl

@@ -42,6 +42,7 @@ set_placement_padding -global -left 0 -right 0
 
 # Drive long gate outputs and wide nets with buffers
 # This follows legalization, which can leave a gate and the first buffer of its tree on opposite sides of a macro row.
+recentre_tree_buffers 80
 buffer_clock_nodes 60
 split_clock_fanout 8
 

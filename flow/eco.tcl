@@ -3,45 +3,10 @@
 set corners {slow fast}
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] report.tcl]
-read_db $build/route/dongola.odb
-read_sdc $::env(SDC_FILE)
-set_propagated_clock [all_clocks]
-source $platform/setRC.tcl
-set block [ord::get_db_block]
+source [file join [file dirname [info script]] incremental.tcl]
 set reports $build/eco
-
-set_dont_use {sg13g2_IOPad* sg13g2_Filler* sg13g2_Corner sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_buf_16 sg13g2_inv_16}
-unset_case_analysis [get_ports scan_en]
-
-# Leave the message clock out of hold repair, as in the clock tree stage
-set_false_path -hold -to [get_ports {msg_data[*] msg_valid}]
-set_false_path -hold -from [get_ports msg_ready]
-set_false_path -hold -to [get_clocks msg_clk_div]
-
-# Read the extracted wires
-# flow/extract.tcl wrote them from the routed database in a session of its own.
-read_spef -corner slow $reports/slow.spef
-read_spef -corner fast $reports/fast.spef
+open_extracted $build/route/dongola.odb $reports
 report_corners $reports routed
-
-# Note each net's pins and where their cells stand
-proc net_pins {} {
-  set pins [dict create]
-  foreach net [$::block getNets] {
-    if {[$net isSpecial]} {
-      continue
-    }
-    set entries {}
-    foreach iterm [$net getITerms] {
-      lappend entries [list [[$iterm getInst] getName] [[$iterm getMTerm] getName] [[$iterm getInst] getLocation]]
-    }
-    foreach bterm [$net getBTerms] {
-      lappend entries [$bterm getName]
-    }
-    dict set pins [$net getName] [lsort $entries]
-  }
-  return $pins
-}
 
 set before [net_pins]
 
@@ -115,48 +80,12 @@ repair_timing -hold -hold_margin 0.05 -max_buffer_percent 5
 set_case_analysis 1 [get_ports test_mode]
 repair_timing -hold -hold_margin 0.05 -max_buffer_percent 2
 
-# Repair the slews of the hold buffers
-# Delay cells in front of the macros' BIST inputs drove their long wires at up to 1.9 ns against the 0.6 ns limit.
-unset_case_analysis [get_ports test_mode]
-repair_design -slew_margin 20 -cap_margin 20
+# Repair setup that the hold buffers cost
 set_case_analysis 0 [get_ports test_mode]
 repair_timing -setup -setup_margin 0.0 -skip_last_gasp
 
-# Legalize the new cells
-set_placement_padding -global -left 1 -right 1
-detailed_placement
-set_placement_padding -global -left 0 -right 0
-check_placement -verbose
-
-# Take the wires off every net that changed
-set rerouted 0
-dict for {name entries} [net_pins] {
-  if {![dict exists $before $name] || [dict get $before $name] ne $entries} {
-    set net [$block findNet $name]
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-    incr rerouted
-  }
-}
-puts "eco: $rerouted nets to route again"
-global_route -end_incremental
-
-# Route the changes
-filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
-detailed_route -output_drc $reports/drc.rpt -verbose 1
-
-# Repair antennas
-set round 0
-while {[check_antennas -report_file $reports/antenna.rpt] && $round < 3} {
-  remove_fillers
-  repair_antennas
-  filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-  check_placement -verbose
-  detailed_route -output_drc $reports/drc.rpt -verbose 1
-  incr round
-}
+# Legalize the new cells and route the changes
+route_changes $before $reports
 
 write_db $build/eco/dongola.odb
 

@@ -284,3 +284,59 @@ proc split_clock_fanout {limit} {
   }
   puts "clock gates: $split buffers added on nets over a fanout of $limit"
 }
+
+# Bring the tree's buffers back beside their nets
+# The tree builder sets a branch point where the wires meet, often inside a macro row, and legalization then moved the
+# buffer to the row's far edge, up to 700 um from its loads, which left clock slews up to 510 ps at typical. Each
+# buffer further than the given reach from the mean of its driver and load pins moves there. Three passes let the
+# upper levels follow the lower ones.
+proc recentre_tree_buffers {reach} {
+  set block [ord::get_db_block]
+  set reach [expr {$reach * [$block getDbUnitsPerMicron]}]
+  set buffers {}
+  foreach inst [$block getInsts] {
+    if {[string match clkbuf_* [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+      lappend buffers $inst
+    }
+  }
+  set moved {}
+  set travel 0.0
+  foreach pass {1 2 3} {
+    foreach inst $buffers {
+      set x_sum 0
+      set y_sum 0
+      set count 0
+      foreach net [list [[$inst findITerm A] getNet] [[$inst findITerm X] getNet]] {
+        if {$net eq "NULL"} {
+          continue
+        }
+        foreach iterm [$net getITerms] {
+          if {[$iterm getInst] eq $inst} {
+            continue
+          }
+          set box [$iterm getBBox]
+          incr x_sum [expr {([$box xMin] + [$box xMax]) / 2}]
+          incr y_sum [expr {([$box yMin] + [$box yMax]) / 2}]
+          incr count
+        }
+      }
+      if {$count == 0} {
+        continue
+      }
+      set box [$inst getBBox]
+      set x [expr {$x_sum / $count - ([$box xMax] - [$box xMin]) / 2}]
+      set y [expr {$y_sum / $count - ([$box yMax] - [$box yMin]) / 2}]
+      set distance [expr {abs($x - [$box xMin]) + abs($y - [$box yMin])}]
+      if {$distance <= $reach} {
+        continue
+      }
+      $inst setLocation $x $y
+      set travel [expr {$travel + $distance}]
+      if {[$inst getName] ni $moved} {
+        lappend moved [$inst getName]
+      }
+    }
+  }
+  puts [format "clock tree: %d of %d buffers moved back to their nets, %.0f um in all" [llength $moved] \
+    [llength $buffers] [expr {$travel / [$block getDbUnitsPerMicron]}]]
+}

@@ -2,6 +2,7 @@
 
 set corners {slow fast}
 source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] incremental.tcl]
 read_db $build/global/dongola.odb
 set block [ord::get_db_block]
 set reports $build/route
@@ -16,17 +17,7 @@ set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
 detailed_route -output_drc $reports/drc.rpt -output_maze $reports/maze.log -drc_report_iter_step 5 -verbose 1
 
 # Repair antennas
-# The fill cells leave no room for diodes, so they come out for each round and go back before the router mends the
-# nets that changed. A rerouted net can break the rule again, hence up to three rounds.
-set round 0
-while {[check_antennas -report_file $reports/antenna.rpt] && $round < 3} {
-  remove_fillers
-  repair_antennas
-  filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-  check_placement -verbose
-  detailed_route -output_drc $reports/drc.rpt -verbose 1
-  incr round
-}
+mend_antennas $reports
 
 write_db $build/route/dongola.odb
 

@@ -1,0 +1,35 @@
+# Dongola second repair on extracted wires
+
+set corners {slow fast}
+source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] report.tcl]
+source [file join [file dirname [info script]] incremental.tcl]
+set reports $build/eco_electrical
+
+# Read the wires of the first repair
+# The first repair estimates the nets that it creates from placement, and sign-off then found its hold and fanout
+# buffers on long nets to the macros' inputs over the slew limit. This session reads every net as extracted, with the
+# placement estimate again for nets that it changes.
+open_extracted $build/eco/dongola.odb $reports
+report_corners $reports repaired
+
+set before [net_pins]
+set placed [placed_cells]
+
+# Open the routing for changes
+remove_fillers
+global_route -start_incremental
+
+# Repair slew and capacitance, then the setup and hold that this costs
+unset_case_analysis [get_ports test_mode]
+repair_design -slew_margin 20 -cap_margin 20
+set_case_analysis 0 [get_ports test_mode]
+repair_timing -setup -setup_margin 0.0 -repair_tns 100 -max_passes 10
+repair_timing -hold -hold_margin 0.03 -max_buffer_percent 1
+repair_timing -setup -setup_margin 0.0 -skip_last_gasp
+
+# Legalize the new cells and route the changes
+route_changes $before $reports $placed
+
+write_db $build/eco_electrical/dongola.odb
+report_design_area

@@ -1,0 +1,108 @@
+# Incremental routing
+
+# Note each net's pins and where their cells stand
+proc net_pins {} {
+  set pins [dict create]
+  foreach net [$::block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set entries {}
+    foreach iterm [$net getITerms] {
+      lappend entries [list [[$iterm getInst] getName] [[$iterm getMTerm] getName] [[$iterm getInst] getLocation]]
+    }
+    foreach bterm [$net getBTerms] {
+      lappend entries [$bterm getName]
+    }
+    dict set pins [$net getName] [lsort $entries]
+  }
+  return $pins
+}
+
+# Legalize new cells, route every changed net again and mend antennas
+# With a list of placed cells, those still as listed are locked around legalization, so that only new and resized
+# cells move and few nets are routed again.
+proc route_changes {before reports {placed {}}} {
+  set locked {}
+  foreach inst [$::block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $placed [$inst getName]]
+        && [dict get $placed [$inst getName]] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  set_placement_padding -global -left 1 -right 1
+  detailed_placement
+  set_placement_padding -global -left 0 -right 0
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+
+  set rerouted 0
+  dict for {name entries} [net_pins] {
+    if {![dict exists $before $name] || [dict get $before $name] ne $entries} {
+      set net [$::block findNet $name]
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      incr rerouted
+    }
+  }
+  puts "incremental: $rerouted nets to route again"
+  global_route -end_incremental
+
+  filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+  set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
+  detailed_route -output_drc $reports/drc.rpt -verbose 1
+  mend_antennas $reports
+}
+
+# Repair antennas
+# The fill cells leave no room for diodes, so they come out for each round and go back before the router mends the
+# nets that changed. A rerouted net can break the rule again, hence up to three rounds.
+proc mend_antennas {reports} {
+  set round 0
+  while {[check_antennas -report_file $reports/antenna.rpt] && $round < 3} {
+    remove_fillers
+    repair_antennas
+    filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+    check_placement -verbose
+    detailed_route -output_drc $reports/drc.rpt -verbose 1
+    incr round
+  }
+}
+
+# Open a routed database with its extracted wires
+# The placement estimate comes first, because the resizer times each net that it creates or changes by its own
+# estimate, and without one it takes those nets as bare pins. The first repair of the routed chip did so and left hold
+# buffers driving 337 fF at 2.1 ns of slew.
+proc open_extracted {database reports} {
+  read_db $database
+  read_sdc $::env(SDC_FILE)
+  set_propagated_clock [all_clocks]
+  source $::platform/setRC.tcl
+  set ::block [ord::get_db_block]
+  set_dont_use {sg13g2_IOPad* sg13g2_Filler* sg13g2_Corner sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2
+    sg13g2_buf_16 sg13g2_inv_16}
+  unset_case_analysis [get_ports scan_en]
+
+  # Leave the message clock out of hold repair, as in the clock tree stage
+  set_false_path -hold -to [get_ports {msg_data[*] msg_valid}]
+  set_false_path -hold -from [get_ports msg_ready]
+  set_false_path -hold -to [get_clocks msg_clk_div]
+
+  # Read the wires that flow/extract.tcl wrote in a session of its own
+  estimate_parasitics -placement
+  read_spef -corner slow $reports/slow.spef
+  read_spef -corner fast $reports/fast.spef
+}
+
+# Note where each placed cell stands
+proc placed_cells {} {
+  set placed [dict create]
+  foreach inst [$::block getInsts] {
+    dict set placed [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  }
+  return $placed
+}
