@@ -133,16 +133,16 @@ if {!$test_modes} {
 
   # In shift and capture the sample, SPI and message registers run on clk, so every functional port is timed against the tester's clk at its pin.
   # The tester changes inputs at a fixed time after the clk edge at the pin: 10 ns into the 40 ns shift cycle, and half a period into the capture cycle, which lies after the insertion delay of the tree at every corner.
-  # In shift it strobes outputs 10 ns before the next edge. In capture it strobes data outputs 3 ns after each edge, so a launched output must arrive after the strobe of the old value and before the strobe after the next edge, because the 16 mA pads alone take 4.3 to 5.4 ns into the board load. msg_clk, which follows clk in test_mode, is strobed at the edge.
+  # In shift it strobes outputs 5 ns before the next edge, which leaves spi_miso, launched on the falling edge, its pad delay. In capture it strobes data outputs 3 ns after each edge, so a launched output must arrive after the strobe of the old value and before the strobe after the next edge, because the 16 mA pads alone take 4.3 to 5.4 ns into the board load. msg_clk, which follows clk in test_mode, is strobed at the edge.
   set period [get_property [get_clocks clk] period]
   set test_inputs [get_ports {scan_in[*] samp_strobe samp_i[*] samp_q[*] msg_ready spi_mosi spi_cs_n}]
   set test_outputs [get_ports {scan_out[*] msg_data[*] msg_valid spi_miso irq}]
   if {$mode eq "shift"} {
     set_input_delay -clock clk -max 10.0 $test_inputs
     set_input_delay -clock clk -min 10.0 $test_inputs
-    set_output_delay -clock clk -max 10.0 [get_ports msg_clk]
+    set_output_delay -clock clk -max 5.0 [get_ports msg_clk]
     set_output_delay -clock clk -min 0.0 [get_ports msg_clk]
-    set_output_delay -clock clk -max 10.0 $test_outputs
+    set_output_delay -clock clk -max 5.0 $test_outputs
     set_output_delay -clock clk -min 0.0 $test_outputs
   } else {
     set_input_delay -clock clk -max [expr {0.5 * $period}] $test_inputs

@@ -70,7 +70,7 @@ modes = ["func", "bist"]
 input_ns = [4.255, 4.255]
 
 # Test modes: functional ports against the tester's clk at its pin
-# Shift: inputs change 10 ns after the edge, outputs are strobed 10 ns before the next one.
+# Shift: inputs change 10 ns after the edge, outputs are strobed 5 ns before the next one.
 [[timing.port]]
 name = ["scan_in*", "samp_strobe", "samp_i*", "samp_q*", "msg_ready", "spi_mosi", "spi_cs_n"]
 modes = ["shift"]
@@ -79,7 +79,7 @@ input_ns = [10.0, 10.0]
 [[timing.port]]
 name = ["scan_out*", "msg_clk", "msg_data*", "msg_valid", "spi_miso", "irq"]
 modes = ["shift"]
-output_ns = [0.0, 10.0]
+output_ns = [0.0, 5.0]
 
 # Capture: inputs change half a period after each edge, data outputs are strobed 3 ns after it, and msg_clk, which
 # follows clk, at the edge.
