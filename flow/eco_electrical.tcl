@@ -7,9 +7,8 @@ source [file join [file dirname [info script]] incremental.tcl]
 set reports $build/eco_electrical
 
 # Read the wires of the first repair
-# The first repair estimates the nets that it creates from placement, and sign-off then found its hold and fanout
-# buffers on long nets to the macros' inputs over the slew limit. This session reads every net as extracted, with the
-# placement estimate again for nets that it changes.
+# The first repair sees no wire on the nets that it creates, so its hold and fanout buffers drove the macros' BIST
+# inputs at up to 1.9 ns against the 1.0 ns limit. This session reads every net as extracted.
 open_extracted $build/eco/dongola.odb $reports
 report_corners $reports repaired
 

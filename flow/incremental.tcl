@@ -74,9 +74,9 @@ proc mend_antennas {reports} {
 }
 
 # Open a routed database with its extracted wires
-# The placement estimate comes first, because the resizer times each net that it creates or changes by its own
-# estimate, and without one it takes those nets as bare pins. The first repair of the routed chip did so and left hold
-# buffers driving 337 fF at 2.1 ns of slew.
+# The resizer takes each net that it creates as bare pins (EST-0027), since a placement estimate together with the
+# incremental global route stopped repair_timing with GRT-0703. A second session on the extracted result repairs what
+# that hides.
 proc open_extracted {database reports} {
   read_db $database
   read_sdc $::env(SDC_FILE)
@@ -93,7 +93,6 @@ proc open_extracted {database reports} {
   set_false_path -hold -to [get_clocks msg_clk_div]
 
   # Read the wires that flow/extract.tcl wrote in a session of its own
-  estimate_parasitics -placement
   read_spef -corner slow $reports/slow.spef
   read_spef -corner fast $reports/fast.spef
 }
