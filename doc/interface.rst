@@ -340,7 +340,7 @@ Resets
 
 No port accepts a transfer while the logic behind it is in reset:
 
-- Strobes during a chip, datapath or sample-interface reset are ignored. The first strobe after the reset ends starts a frame normally. A frame that has started when a sample-interface reset begins runs to its end with its own sample, since the sample-interface reset does not reach the frame logic. After a datapath reset, the detector starts a new dwell with that frame, and the first dwell's dump produces no candidates.
+- Strobes during a chip, datapath or sample-interface reset are ignored. The first strobe after the reset ends starts a frame normally. A frame that has started when a sample-interface reset begins runs to its end with its own sample, since the sample-interface reset does not reach the frame logic. A strobe whose sample has crossed into ``clk`` but whose frame has not yet started, in the last two ``clk`` cycles before the reset begins, is lost and not counted. After a datapath reset, the detector starts a new dwell with that frame, and the first dwell's dump produces no candidates.
 - ``msg_valid`` is low during a chip or datapath reset, and the FIFO is empty after it. A chunk that was partly sent is lost. The first byte after the reset is the tag of a new chunk.
 - An SPI frame that starts while the chip is in reset is discarded, even if the reset ends during the frame. The first frame that starts after the reset is carried out normally. A frame cut short by ``spi_cs_n`` has no effect, and the next frame is carried out normally.
 

@@ -59,6 +59,10 @@ READY_STOP_IN_CHUNK = 4
 WINDOW_START = 0
 WINDOW_END = 1
 
+# Sample-interface reset placements
+RESET_BEFORE_STROBE = 0
+RESET_AT_FRAME_START = 1
+
 # Registers that the bench's configure task writes in every run, then per run
 COMMON_SETTINGS = {
     chip_model.DWELL: 0x0008,
@@ -534,6 +538,11 @@ def resets():
     case.event(1120, WRITE, chip_model.CONTROL, chip_model.DETECT_EN)
     case.event(1121, SAMPLE_RESET)
     case.check(1125, chip_model.TIME_LOW)
+
+    # Reset the sample interface on the edge that starts a frame, which must still end with its own sample
+    case.event(1250, SAMPLE_RESET, RESET_AT_FRAME_START)
+    case.check(1251, chip_model.STATUS, 0x3F08)
+    case.event(1252, CHECK, STROBE_DROPS, 0xFFFF0000)
     case.check(1372, chip_model.NOISE_FLOOR)
     case.check_state(1372, 0)
 
