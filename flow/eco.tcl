@@ -4,6 +4,7 @@ set corners {slow fast}
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] report.tcl]
 source [file join [file dirname [info script]] incremental.tcl]
+source [file join [file dirname [info script]] reset_tree.tcl]
 set reports $build/eco
 open_extracted $build/route/dongola.odb $reports
 report_corners $reports routed
@@ -13,6 +14,9 @@ set before [net_pins]
 # Open the routing for changes
 remove_fillers
 global_route -start_incremental
+
+# Rebuild the reset trees
+rebuild_reset_trees 32
 
 # Delay the message outputs
 # msg_clk leaves through a pad like its data, and sign-off, one corner at a time, found msg_valid up to 0.25 ns early
