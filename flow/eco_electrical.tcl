@@ -19,6 +19,27 @@ set placed [placed_cells]
 remove_fillers
 global_route -start_incremental
 
+# Strengthen the ends of the clock delay chains
+# The clock balance ends each delay chain with a drive-2 buffer. Sign-off of de70829 found those that drive three to
+# seven registers of a leaf at up to 213 ps of slew at typical, against 150 ps, so they become drive-4 buffers.
+set upsized 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "sg13g2_buf_2" || ![string match clock_delay_* [$inst getName]]} {
+    continue
+  }
+  set clock_pins 0
+  foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+    if {[[$iterm getMTerm] getName] in {CLK GATE}} {
+      incr clock_pins
+    }
+  }
+  if {$clock_pins >= 3} {
+    replace_cell [$inst getName] sg13g2_buf_4
+    incr upsized
+  }
+}
+puts "eco: $upsized clock delay chains end in a drive-4 buffer"
+
 # Repair slew and capacitance, then the setup and hold that this costs
 unset_case_analysis [get_ports test_mode]
 repair_design -slew_margin 20 -cap_margin 20

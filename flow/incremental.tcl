@@ -1,6 +1,6 @@
 # Incremental routing
 
-# Note each net's pins and where their cells stand
+# Note each net's pins, their cells and where they stand
 proc net_pins {} {
   set pins [dict create]
   foreach net [$::block getNets] {
@@ -9,7 +9,8 @@ proc net_pins {} {
     }
     set entries {}
     foreach iterm [$net getITerms] {
-      lappend entries [list [[$iterm getInst] getName] [[$iterm getMTerm] getName] [[$iterm getInst] getLocation]]
+      set inst [$iterm getInst]
+      lappend entries [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation]]
     }
     foreach bterm [$net getBTerms] {
       lappend entries [$bterm getName]
