@@ -153,6 +153,34 @@ foreach entry $tree_order {
   }
 }
 
+# Keep each synchronizer's stages together, first stage first
+# A first stage must feed its second stage alone. Ordered by place, the second stage can come first, and the first
+# stage then feeds the next flop of the chain or a lockup latch as well. The chain now runs from each first stage
+# straight into its own second stage, whose data input it drives anyway.
+set first_stages {}
+foreach entry $ordered {
+  if {[string match *first_stage* [[lindex $entry 0] getName]]} {
+    lappend first_stages [[lindex $entry 0] getName]
+  }
+}
+foreach first_name $first_stages {
+  set names [lmap entry $ordered {[lindex $entry 0] getName}]
+  set first_index [lsearch -exact $names $first_name]
+  set second_index [lsearch -exact $names [string map {first_stage second_stage} $first_name]]
+  if {$second_index < 0} {
+    set second_index [lsearch -exact $names [string map {first_stage q} $first_name]]
+  }
+  if {$second_index < 0 || [lindex $ordered $second_index 1] ne [lindex $ordered $first_index 1]} {
+    continue
+  }
+  set second [lindex $ordered $second_index]
+  set ordered [lreplace $ordered $second_index $second_index]
+  if {$second_index < $first_index} {
+    incr first_index -1
+  }
+  set ordered [linsert $ordered [expr {$first_index + 1}] $second]
+}
+
 # Split into balanced chains
 set total [llength $ordered]
 set start 0
@@ -168,14 +196,14 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   set chain_list $chain_flops($chain)
   for {set index 0} {$index < [llength $chain_list]} {incr index} {
     lassign [lindex $chain_list $index] inst tree
-    if {!$tree_muxed($tree)} {
+    if {!$tree_muxed($tree) && ![regexp {_stage|_sync\.q} [$inst getName]]} {
       set chain_list [linsert [lreplace $chain_list $index $index] 0 [lindex $chain_list $index]]
       break
     }
   }
   for {set index [expr {[llength $chain_list] - 1}]} {$index > 0} {incr index -1} {
     lassign [lindex $chain_list $index] inst tree
-    if {!$tree_muxed($tree) && ![string match *first_stage* [$inst getName]]} {
+    if {!$tree_muxed($tree) && ![regexp {_stage|_sync\.q} [$inst getName]]} {
       set chain_list [linsert [lreplace $chain_list $index $index] end [lindex $chain_list $index]]
       break
     }
