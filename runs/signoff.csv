@@ -3,16 +3,18 @@ dongola,bench_channels_tracked,32
 dongola,bench_frame_cycles,263
 dongola,bench_idle_end_ns,1.83059e+06
 dongola,bench_idle_start_ns,1.68059e+06
-dongola,cell_area_um2,892937
+dongola,bench_partial_end_ns,2.69281e+06
+dongola,bench_partial_start_ns,1.54708e+06
+dongola,cell_area_um2,903867
 dongola,core_area_um2,4.105e+06
 dongola,die_area_um2,7.48964e+06
-dongola,excepted_endpoints,27576
+dongola,excepted_endpoints,27500
 dongola,exceptions,16
-dongola,hold_slack_ns,0.001862
+dongola,hold_slack_ns,0.02219
 dongola,max_delays_ns,8.51
 dongola,period_ns,8.51
-dongola,power_mw,34.9984
-dongola,setup_slack_ns,-4.76167
-dongola,synth_cells,38325
-dongola,timed_endpoints,86476
-dongola,wire_length_um,3.77559e+06
+dongola,power_mw,34.8196
+dongola,setup_slack_ns,-4.24595
+dongola,synth_cells,38310
+dongola,timed_endpoints,86438
+dongola,wire_length_um,3.84013e+06

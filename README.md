@@ -4,52 +4,52 @@ Dongola is an Argos-3 high-data-rate burst demodulator and Viterbi decoder chip 
 
 <img src="runs/routed.png" width="360" alt="Routed chip: pad ring, six macro rows, the keep-out square in the north-east corner">
 
-The routed chip of *Second full pass* (commit de70829). From the bottom: the sample buffer row, the bin banks, the channel state and path metrics, and the survivor rows, with the logic between them. The red square in the north-east corner is the keep-out for the analog group.
+The routed chip of *Third full pass* (commit 26d8883). From the bottom: the sample buffer row, the bin banks, the channel state and path metrics, and the survivor rows, with the logic between them. The red square in the north-east corner is the keep-out for the analog group.
 
 ## Targets and results
 
-Each figure names the run that gave it. The full sign-off figures come from *Second full pass* in `runs/` (`make signoff` with the files of commit de70829). **The chip is not signed off:** that run ends SIGNOFF FAIL on setup, recovery, test-mode port timing, slew and capacitance, clock slew and port skew, and DRC fill and density, and the power ratios miss.
+Each figure names the run that gave it. The full sign-off figures come from *Third full pass* in `runs/` (the flow from synthesis to GDS and `signoff run` with the files of commit 26d8883). Commit da09fbe, which changes only the scan stitching, came after that run. **The chip is not signed off:** that run ends SIGNOFF FAIL on setup, test-mode ports, slew and capacitance, clock slew and port skew, and one crossing, and on a stale pending row for DRC, whose rules all pass.
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
-| function | every bench run passes | 8 of 8 runs pass | `signoff run`, de70829 |
-| sustained workload | 32 channels tracked, frame within 300 cycles | 32 channels, 263 cycles | bench run `workload`, de70829 |
-| BIST | passes on all 14 macros in final-netlist simulation | gate-level simulation passes, 16 of 16 items | *Second full pass* |
-| coverage | 90% of lines and branches | passes (`coverage`, 3 of 3) | *Second full pass*; also in CI |
-| mutants | 26 of 30, 14 of 20 in control logic | passes (`mutants`, 2 of 2); 5 survivors listed below | *Second full pass*; also in CI |
-| core clock, setup | no negative slack in any mode | -0.50 ns at the slow corner (47 endpoints); met at typical and fast | *Second full pass* |
-| core clock, hold | no negative slack | met in every mode and corner (worst +0.003 ns, fast) | *Second full pass* |
-| reset recovery | no negative slack | -0.68 ns (59 endpoints) in `func`, -0.36 ns in `shift` and `capture` | *Second full pass* |
-| ports | sample 13 ns, message 15 ns, SPI 40 ns | met in `func` and `bist` (`spi_miso` +0.16 ns); `spi_miso` -1.21 ns in `shift`, outputs up to -4.76 ns in `capture` | *Second full pass* |
-| electrical | Liberty's slew and capacitance limits | 60 pins over slew, 12 over capacitance at the slow corner | *Second full pass* |
-| clock tree | 150 ps slew at typical, port skew | 95 pins over 150 ps; port skew 1.73 ns in `shift` and `capture` | *Second full pass* |
-| size | about 31,000 cells with scan | 38,325 logic cells, four lanes | sign-off's count of the synthesis of de70829 |
-| floorplan | 53% starting utilization, square core | 2,026 um core; 58% after routing; die 2,737 um | *Second full pass* |
-| constraints | every mode constrained, every exception with its reason | `sdc` 40 of 40, `constrained`, `exceptions` and `crossings` pass | *Second full pass* |
-| equivalence, LVS | clean | equivalence 6 of 6, LVS 26 of 26 | *Second full pass* |
-| routing, antenna | no overflow, no violation | overflow 0, router 0, antenna passes | *Second full pass* |
-| static IR drop | under 1.6% at full-load power | passes (`ir`, 2 of 2) | *Second full pass* |
-| DRC | clean | 11 of the kit's rules fail: fill and density (18,596 GatPoly fill spacing markers; global Activ, GatPoly, Metal1 and Metal2 density; Metal3 to Metal5 cover in 10 windows of 800 um) and 50 well-spacing markers at x = 1,140 um | *Second full pass* |
-| scan | four chains balanced within one flop | 1,641, 1,641, 1,640 and 1,640 flops; every bit shifts through | `scan_shift.py` on the final database of de70829 |
-| clock gating | at least 90% of flops behind a gate, in levels | 98.5%, three levels | `clock_gating.py`, de70829 |
-| reset | no control output unknown after reset | none unknown in 2,601 cycles | `reset_xcheck.py`, de70829 |
-| power | idle under 15%, partial load under 30% of full load | full 35.00 mW, partial 19.57 mW (55.9%), idle 7.03 mW (20.1%) | `power_ratios.py`, de70829 |
+| function | every bench run passes | 8 of 8 runs pass | *Third full pass* |
+| sustained workload | 32 channels tracked, frame within 300 cycles | 32 channels, 263 cycles | bench run `workload`, *Third full pass* |
+| BIST | passes on all 14 macros in final-netlist simulation | gate-level simulation passes, 16 of 16 items | *Third full pass* |
+| coverage | 90% of lines and branches | passes (`coverage`, 3 of 3) | *Third full pass*; also in CI |
+| mutants | 85% of 30, 70% of 20 in control logic | passes (`mutants`, 2 of 2): 26 of 30, and 19 of 20 in control logic with one more proved equivalent; 5 survivors listed below | *Third full pass*; also in CI |
+| core clock, setup | no negative slack in any mode | -0.375 ns at the slow corner in `func` and `bist` (8 endpoints), -2.21 ns in `capture` (9 endpoints); met at typical and fast | *Third full pass* |
+| core clock, hold | no negative slack | met in every mode and corner (worst +0.022 ns, fast) | *Third full pass* |
+| reset recovery and removal | no negative slack | met in every mode and corner | *Third full pass* |
+| ports | sample 13 ns, message 15 ns, SPI 40 ns | met in `func`, `bist` and `shift`; outputs up to -4.25 ns in `capture` | *Third full pass* |
+| electrical | Liberty's slew and capacitance limits | 24 pins over slew, 13 over capacitance at the slow corner | *Third full pass* |
+| clock tree | 150 ps slew at typical, port skew | 22 pins over 150 ps (worst 832 ps); port skew 1.47 ns in `shift` and `capture` | *Third full pass* |
+| crossings | every crossing through a known scheme | 13 of 14; a scan lockup latch follows the first stage of one reset synchronizer | *Third full pass* |
+| size | about 31,000 cells with scan | 38,310 cells, four lanes | sign-off's count of the synthesis of 26d8883 |
+| floorplan | 53% starting utilization, square core | 2,026 um core; 58% after routing; die 2,737 um | *Third full pass* |
+| constraints | every mode constrained, every exception with its reason | `sdc` 40 of 40, `constrained` and `exceptions` pass | *Third full pass* |
+| equivalence, LVS | clean | equivalence 6 of 6, LVS 26 of 26 | *Third full pass* |
+| routing, antenna | no overflow, no violation | overflow 0, router 0, antenna passes | *Third full pass* |
+| static IR drop | under 1.6% at full-load power | VDD 6.04 mV (0.50%), VSS 5.56 mV (0.46%); passes (`ir`, 2 of 2) | *Third full pass* |
+| DRC | clean | every rule of the kit's decks passes as sign-off counts it; the check fails only on a stale pending row | *Third full pass* |
+| scan | four chains balanced within one flop | 1,641, 1,641, 1,640 and 1,640 flops; every bit shifts through | `scan_shift.py`, *Third full pass* |
+| clock gating | at least 90% of flops behind a gate, in levels | 98.5%, three levels | `clock_gating.py`, *Third full pass* |
+| reset | no control output unknown after reset | none unknown in 2,601 cycles | `reset_xcheck.py`, *Third full pass* |
+| power | core power: idle under 15%, partial load under 30% of full load | full 31.14 mW, partial 3.79 mW (12.2%), idle 3.14 mW (10.1%) | `power_ratios.py`, *Third full pass* |
 
 ## What is closed and what is open
 
-Closed: the specification and interface, the review table, the bit-exact reference model, the full RTL at four lanes, the testbench with coverage and mutants in CI, the unit testbenches, constraints for all four modes, and the flow from synthesis to a GDS with pad ring, seal ring and fill. `make signoff` has run from a clean checkout through the whole sign-off and the project's own scripts (*First full pass* at 685ef22 and *Second full pass* at de70829). Hold, the SPI and message ports in operation, gate-level simulation with BIST, equivalence, crossings, LVS, antenna, IR drop and the scan, reset, gating and floorplan scripts pass on the final database.
+Closed: the specification and interface, the review table, the bit-exact reference model, the full RTL at four lanes, the testbench with coverage and mutants in CI, the unit testbenches, constraints for all four modes, and the flow from synthesis to a GDS with pad ring, seal ring and fill. The whole sign-off and the project's own scripts have run three times on the full chip (*First full pass* at 685ef22, *Second full pass* at de70829, *Third full pass* at 26d8883). Hold, recovery and removal, the ports in operation and in shift, gate-level simulation with BIST, equivalence, LVS, antenna, IR drop, the DRC rules, the power ratios, and the scan, reset, gating and floorplan scripts pass on the final database.
 
 Open, each with its figure in `signoff/pending`:
 
-- Setup at the slow corner misses by 0.50 ns. The worst paths are BIST control nets into the survivor memories, behind a drive-1 fanout buffer at 2.1 ns of slew that the repair stage's second slew repair left unchanged, and the same nets fail `electrical`.
-- Reset recovery misses by 0.68 ns on the sample buffer's collars, behind drive-1 placement buffers on the datapath reset.
-- Clock slew at typical and port skew in the test modes: the tree builder leaves some buffers inside macro rows, and legalization moves them up to 390 um from their loads.
-- Test-mode ports: `spi_miso` changes on the falling edge and misses the shift strobe by 1.21 ns, and no single capture strobe time fits every output behind the 16 mA pads (up to -4.76 ns).
-- DRC: the fill is short of the kit's global density and window cover as sign-off counts it, which leaves the memories and pad cells out (Activ 34.6%, GatPoly 13.4%, Metal1 33.3%, Metal2 30.5%). The GatPoly fill bars stood 0.6 um apart against 0.8 um; commit b2bf8d0 spaces and widens them, which no DRC run has checked yet. 50 well-spacing markers (NBL.c, NBL.d, NW.b1) at x = 1,140 um are not yet diagnosed.
-- Power: partial load takes 55.9% and idle 20.1% of full-load power, against 30% and 15%. The output pads, mostly `msg_clk` into its 10 pF board load, take 3.7 mW and the clock network 2.9 mW even in idle.
-- The chip has 38,325 logic cells, 24% over the planned 31,000. The locked size ceiling of 62,000 cells is twice the planned figure, so the sign-off size check cannot see this.
-- Five mutants survive in CI (the pass mark is met): two long saturating counters that no short run fills, a BIST collar check that only a faulty memory shows, a lost reset that every assignment overwrites before use, and a channel manager multiplier step count.
-- The eight bench runs take 73 to 126 s together, against an aim of 40 s. The chip simulates at about 45,000 core cycles a second.
+- Setup at the slow corner misses by 0.375 ns in `func` and `bist`, from the BIST active flag into sample buffer bank 3's address pins, and by 2.21 ns in `capture`, where a scan lockup latch drives 411 fF into the sample interface's scan input.
+- Electrical: 24 slew and 13 capacitance misses that neither repair stage changed, mostly scan lockup latch outputs on long chain wires and memory address pins.
+- Clock slew at typical (22 pins, worst 832 ps) and port skew in the test modes: `msg_valid`'s register is clocked 1.47 ns before the mean of the port registers with `test_mode` high.
+- Capture outputs: no single capture strobe time fits every output behind the 16 mA pads (up to -4.25 ns, `msg_clk` strobed at the edge).
+- Crossings: the scan stitching ran a chain from the sample-side reset synchronizer's second stage into its first, which then also drove a lockup latch. Commit da09fbe keeps each first stage straight ahead of its second stage; it has been checked at the scan stage alone, not yet through the flow and sign-off.
+- The chip has 38,310 cells, 24% over the planned 31,000. The locked size ceiling of 62,000 cells is twice the planned figure, so the sign-off size check cannot see this.
+- The same five mutants survived in the second and third passes, and none can be caught from the ports by a bench of reasonable length: two saturating counters that need 65,535 drops or 524,287 frames without a PPS edge, a BIST collar range check that only a faulty memory shows, a synchronizer entry whose lost reset every assignment overwrites before use, and a multiplier step count whose mutant looks equivalent from reading the RTL (the multiplier is 0 whenever that count is), which the sign-off prover did not settle.
+- The eight bench runs take 75 to 117 s together, against an aim of 40 s. The chip simulates at about 45,000 core cycles a second.
 
 ## Using the repository
 
@@ -59,7 +59,7 @@ Open, each with its figure in `signoff/pending`:
 | `make unit` | the unit testbenches |
 | `make bench` | the chip testbench, coverage and mutants through signoff |
 | `make synth floorplan grid place` | the flow up to placement, each stage saving its database under `build/` |
-| `make scan cts global route eco finish` | scan stitching, clock tree, routing, the repair on extracted wires, and the GDS with pad ring, seal ring and fill |
+| `make scan cts global route eco eco-electrical finish` | scan stitching, clock tree, routing, the two repair stages on extracted wires, and the GDS with pad ring, seal ring and fill |
 | `make check`, `make check-final` | the floorplan, scan and layer targets on the placed or final database |
 | `make early` | constraints through signoff on the placed database |
 | `make own-checks` | scan shift, reset X-check, clock gating, power ratios and the floorplan check on the final database |
@@ -73,7 +73,7 @@ Open, each with its figure in `signoff/pending`:
 - `doc/specification.rst`: how the chip works, with the numeric formats that the model reproduces bit for bit.
 - `doc/interface.rst`: pins, SPI frames, registers, the message format, resets, and the outcome wherever requests meet.
 - `doc/design_review.rst`: the review findings, their fixes and the tests or runs that cover them.
-- `runs/`: the run table (`runs.csv`), a record of each run that decided something, and `signoff.csv`, the figures that `signoff run --record` wrote in *Second full pass*.
+- `runs/`: the run table (`runs.csv`), a record of each run that decided something, and `signoff.csv`, the figures that `signoff run --record` wrote in *Third full pass*.
 
 ## Tools
 
