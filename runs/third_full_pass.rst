@@ -1,7 +1,7 @@
 Third full pass
 ===============
 
-The flow ran from synthesis to GDS in a fresh clone of commit ef4c982, on 8 threads from the scan stage on. Commits e49cae1, fee3094, 46c9e73, a7cea1f and 26d8883 were pulled into the clone before the stages that they change had started, so every stage ran on the files of commit 26d8883. The one exception is the list of changed nets in ``flow/incremental.tcl`` (a7cea1f), which the routing stage does not use. The repair stage was stopped once by hand and run again from the routed database. ``signoff run signoff/dongola.toml --record`` and ``make -k own-checks`` then ran on the result side by side. The clone lay outside ``/work``, so the lock check had nothing to compare there.
+The flow ran from synthesis to GDS in a fresh clone of commit ef4c982, on 8 threads from the scan stage on. Commits e49cae1, fee3094, 46c9e73, a7cea1f and 26d8883 were pulled into the clone before the stages that they change had started, so every stage ran on the files of commit 26d8883. The one exception is the list of changed nets in ``flow/incremental.tcl`` (a7cea1f), which the routing stage does not use. The repair stage was stopped once part-way and run again from the routed database. ``signoff run signoff/dongola.toml --record`` and ``make -k own-checks`` then ran on the result side by side. The clone lay outside ``/work``, so the lock check had nothing to compare there.
 
 Changes since the second full pass
 ----------------------------------
@@ -74,7 +74,7 @@ Sign-off
    * - fail
      - crossings (13 of 14), drc (3 of 4, on a stale pending row alone); open under their pending rows: slack (73 of 78 items), clocks (30 of 38), electrical (13 of 37)
 
-Sign-off counted 38,310 cells in the synthesized netlist and 34.82 mW at full load (31.14 mW without the pads). The flow took about 2 h 30 min, including one restart of the repair stage, and sign-off 2 h 14 min, most of it DRC.
+Sign-off counted 38,310 cells in the synthesized netlist and 34.82 mW at full load (31.14 mW without the pads). The flow took about 2 h 30 min, including the restart of the repair stage, and sign-off 2 h 14 min, most of it DRC.
 
 .. list-table:: Worst slack by mode at the slow corner, with the fast corner's hold
    :header-rows: 1
@@ -113,7 +113,7 @@ Setup in ``capture`` (-2.21 ns, 9 endpoints). The scan lockup latch ``scan_locku
 
 Clock slew at typical (22 pins over 150 ps, worst 832 ps on ``u_detector.u_lane1.u_bins.u_collar.read_pending``) and port skew in the test modes (``msg_valid``'s register 1.47 ns before the mean of the 46 port registers at the slow corner, against 1.2 ns in ``shift`` and 0.5 ns in ``capture``, where 37 of the 46 are over).
 
-Crossings (``reset/rst_n``). ``flow/scan.tcl`` orders each clock tree's flops by place and puts a lockup latch wherever a chain changes tree. In this run the chain ran from the second stage of ``u_clkrst.u_samp_reset_sync`` into its first stage, the last flop of its tree's run, so the first stage drove the lockup latch ``scan_lockup_0_216`` as well as its second stage. Three more first stages drove a second scan flop, which the check accepts. Commit da09fbe moves each second stage to follow its first stage; on this run's placed database the scan stage then left every one of the 7 first stages driving its second stage alone.
+Crossings (``reset/rst_n``). ``flow/scan.tcl`` orders each clock tree's flops by place and puts a lockup latch wherever a chain changes tree. In this run the chain ran from the second stage of ``u_clkrst.u_samp_reset_sync`` into its first stage, the last flop of its tree's run, so the first stage drove the lockup latch ``scan_lockup_0_216`` as well as its second stage. Three more first stages drove a second scan flop's scan input, which the check did not flag. Commit da09fbe moves each second stage to follow its first stage; on this run's placed database the scan stage then left every one of the 7 first stages driving its second stage alone.
 
 DRC. Every rule of the kit's main, extra and density decks passes as sign-off counts it. The ``drc`` check failed on one item only: the pending row ``dongola:drc`` of the second pass still stood, and nothing failed under it, so sign-off asks for the row to be removed, which this record's commit does. Sign-off did not count 898 Pad.fR markers where a bond pad meets its I/O cell. The decks' own reports also hold 603 M1.b and 6 NW.b1 markers at the three seams where the sample buffer memories abut (x = 771.8, 1,188.5 and 1,605.1 um), inside the memories' outlines, which sign-off checks as black boxes. They were there in the second pass too, and no check item counted them. The density deck read no global or window marker.
 
