@@ -311,11 +311,14 @@ for {set chain 0} {$chain < $chains} {incr chain} {
 puts "scan: $latches lockup latches"
 
 # Buffer the scan enable and chain nets
+# Where a chain passes between clock trees it can jump a millimetre or more, and sign-off of 26d8883 found a lockup
+# latch in the middle of such a jump driving 470 fF of routed wire, against 300 fF, with 3 ns of slew at the next scan
+# input. The placement estimate put that wire under the limits, so every net longer than 400 um gets buffers here.
 unset_case_analysis [get_ports {test_mode scan_en}]
 set_dont_use {sg13g2_IOPad* sg13g2_Filler* sg13g2_Corner sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_buf_16 sg13g2_inv_16}
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 estimate_parasitics -placement
-repair_design
+repair_design -max_wire_length 400
 
 # Legalize
 set_placement_padding -global -left 1 -right 1
