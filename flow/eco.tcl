@@ -18,6 +18,16 @@ global_route -start_incremental
 # Rebuild the reset trees
 rebuild_reset_trees 32
 
+# Balance the test clock muxes on the routed wires
+source /opt/signoff/sdc.tcl
+source [file join [file dirname [info script]] clock_balance.tcl]
+source [file join [file dirname [info script]] test_clock.tcl]
+balance_test_clocks
+
+# Repeat the clock nets out to their far sinks, ahead of the repairs, so that the second repair stage reads their wires
+source [file join [file dirname [info script]] clock_repeat.tcl]
+repeat_far_clock_sinks 150
+
 # Delay the message outputs
 # msg_clk leaves through a pad like its data, and sign-off, one corner at a time, found msg_valid up to 0.25 ns early
 # for the receiver's hold at the fast corner. This session holds both corners, where msg_clk_div takes the slow

@@ -1,0 +1,101 @@
+# Clock net repeaters
+
+# Repeat clock nets out to their far sinks
+# Sign-off of 26d8883 found 22 clock pins over 150 ps of slew at typical, up to 832 ps, each on a tree or delay-chain
+# net whose buffer stands 250 to 700 um from some of its sinks: legalization moves tree buffers out of the macro rows,
+# and a leaf can take registers on both sides of a row. Sinks farther than the given distance from their driver get a
+# drive-8 buffer of their own, on the same net, beside the sink nearest their centre, in groups of at most eight that
+# span less than that distance. Each stands at the pin nearest the group's centre, since a memory's origin lies across
+# the memory from its clock pin, and the net's own driver becomes a drive-8 buffer, so that the sinks left near it
+# see a sharp edge behind the longer wire.
+proc repeat_far_clock_sinks {distance} {
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set reach [expr {$distance * [$block getDbUnitsPerMicron]}]
+  set repeated 0
+  set nets 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set driver ""
+    set sinks {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } elseif {[[$iterm getMTerm] getName] in {CLK GATE_N A_CLK B_CLK}} {
+        set cell [[[$iterm getInst] getMaster] getName]
+        if {[string match sg13g2_sdf* $cell] || [string match sg13g2_dllrq* $cell] || [string match sg13g2_slgcp* $cell]
+            || [[[$iterm getInst] getMaster] isBlock]} {
+          lappend sinks $iterm
+        }
+      }
+    }
+    if {$driver eq "" || ![llength $sinks] || ![string match sg13g2_buf* [[$driver getMaster] getName]]} {
+      continue
+    }
+    lassign [$driver getLocation] x0 y0
+    set far {}
+    foreach iterm $sinks {
+      set box [$iterm getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      if {abs($x - $x0) + abs($y - $y0) > $reach} {
+        lappend far [list $x $y $iterm]
+      }
+    }
+    if {![llength $far]} {
+      continue
+    }
+    incr nets
+    if {[[$driver getMaster] getName] ne "sg13g2_buf_8"} {
+      replace_cell [$driver getName] sg13g2_buf_8
+    }
+    foreach group [split_points_within $far $reach] {
+      set x_sum 0
+      set y_sum 0
+      foreach point $group {
+        incr x_sum [lindex $point 0]
+        incr y_sum [lindex $point 1]
+      }
+      set xc [expr {$x_sum / [llength $group]}]
+      set yc [expr {$y_sum / [llength $group]}]
+      set nearest ""
+      foreach point $group {
+        set gap [expr {abs([lindex $point 0] - $xc) + abs([lindex $point 1] - $yc)}]
+        if {$nearest eq "" || $gap < [lindex $nearest 0]} {
+          set nearest [list $gap [lindex $point 0] [lindex $point 1]]
+        }
+      }
+      set buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_8] clock_repeat_$repeated]
+      $buffer setLocation {*}[lrange $nearest 1 2]
+      $buffer setPlacementStatus PLACED
+      set driven [odb::dbNet_create $block clock_repeat_${repeated}_clk]
+      $driven setSigType CLOCK
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm X] connect $driven
+      foreach point $group {
+        set iterm [lindex $point 2]
+        $iterm disconnect
+        $iterm connect $driven
+      }
+      incr repeated
+    }
+  }
+  puts "eco: $repeated clock repeaters on $nets nets with sinks over $distance um from their driver"
+}
+
+# Split points in halves along the longer side until each group holds at most eight and spans less than the reach
+proc split_points_within {points reach} {
+  set xs [lmap point $points {lindex $point 0}]
+  set ys [lmap point $points {lindex $point 1}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $points] == 1 || ([llength $points] <= 8 && $width + $height < $reach)} {
+    return [list $points]
+  }
+  set sorted [lsort -integer -index [expr {$width >= $height ? 0 : 1}] $points]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_points_within [lrange $sorted 0 [expr {$half - 1}]] $reach] \
+    [split_points_within [lrange $sorted $half end] $reach]]
+}
