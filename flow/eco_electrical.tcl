@@ -21,19 +21,23 @@ global_route -start_incremental
 
 # Strengthen the ends of the clock delay chains
 # The clock balance ends each delay chain with a drive-2 buffer. Sign-off of de70829 found those that drive three to
-# seven registers of a leaf at up to 213 ps of slew at typical, against 150 ps, so they become drive-4 buffers.
+# seven registers of a leaf at up to 213 ps of slew at typical, against 150 ps, so they become drive-4 buffers. Sign-off
+# of 26d8883 found a memory's clock pin alone at up to 212 ps behind a drive-2 buffer, so those become drive-4 too.
 set upsized 0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "sg13g2_buf_2" || ![string match clock_delay_* [$inst getName]]} {
     continue
   }
   set clock_pins 0
+  set memory_pins 0
   foreach iterm [[[$inst findITerm X] getNet] getITerms] {
     if {[[$iterm getMTerm] getName] in {CLK GATE}} {
       incr clock_pins
+    } elseif {[[$iterm getMTerm] getName] in {A_CLK B_CLK}} {
+      incr memory_pins
     }
   }
-  if {$clock_pins >= 3} {
+  if {$clock_pins >= 3 || $memory_pins > 0} {
     replace_cell [$inst getName] sg13g2_buf_4
     incr upsized
   }
