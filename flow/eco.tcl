@@ -11,6 +11,9 @@ report_corners $reports routed
 
 set before [net_pins]
 
+# Upsize the buffers that the earlier repairs sized without their wires
+upsize_slow_buffers 0.8
+
 # Open the routing for changes
 remove_fillers
 global_route -start_incremental

@@ -15,6 +15,9 @@ report_corners $reports repaired
 set before [net_pins]
 set placed [placed_cells]
 
+# Upsize the buffers that the first repair sized without their wires
+upsize_slow_buffers 0.8
+
 # Open the routing for changes
 remove_fillers
 global_route -start_incremental

@@ -106,3 +106,27 @@ proc placed_cells {} {
   }
   return $placed
 }
+
+# Upsize the buffers that a repair sized without their wires
+# The resizer takes each net that it creates as bare pins (above), and picks drive-1 and drive-2 buffers for long
+# ones. On the third pass's routed database, with the clock repeaters and test clock delays of the repair stage, the
+# extracted result had two such fanout buffers on the datapath reset at 2.5 ns of slew behind 400 fF, 2.7 ns late for
+# recovery. Read on extracted wires, every buffer whose output slews more than the given time at the slow corner
+# becomes a drive-8 one.
+proc upsize_slow_buffers {slew} {
+  set upsized 0
+  foreach inst [$::block getInsts] {
+    if {[[$inst getMaster] getName] ni {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4}} {
+      continue
+    }
+    set pin [get_pins -quiet "[string map {\\ ""} [$inst getName]]/X"]
+    if {[llength $pin] != 1} {
+      error "upsize: no timer pin for [$inst getName]/X"
+    }
+    if {[get_property $pin slew_max] > $slew} {
+      replace_cell [$inst getName] sg13g2_buf_8
+      incr upsized
+    }
+  }
+  puts "upsize: $upsized buffers over $slew ns of slew made drive-8"
+}
