@@ -99,9 +99,9 @@ if {!$test_modes} {
 
   # Scan inputs
 
-  # In operation scan_en is 0, so each scan_in reaches only the unselected input of its first scan flop. It is held to the capture budget, half a period after the clk edge at the pin.
-  set_input_delay -clock clk -max 4.255 [get_ports {scan_in[*]}]
-  set_input_delay -clock clk -min 4.255 [get_ports {scan_in[*]}]
+  # In operation scan_en is 0, so each scan_in reaches only the unselected input of its first scan flop and carries nothing that the chip uses. Like PPS and the reset, it is bounded to one core period up to that flop and has no hold check; the tester's budgets for it hold in shift and capture.
+  set_max_delay 8.51 -ignore_clock_latency -from [get_ports {scan_in[*]}]
+  set_false_path -hold -from [get_ports {scan_in[*]}]
 
   # Asynchronous inputs
 
