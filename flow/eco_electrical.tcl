@@ -18,6 +18,13 @@ set placed [placed_cells]
 # Upsize the buffers that the first repair sized without their wires
 upsize_slow_buffers 0.8
 
+# Balance the test clock muxes again
+# The first repair stage balanced them before it added the clock repeaters, whose wires this session reads.
+source /opt/signoff/sdc.tcl
+source [file join [file dirname [info script]] clock_balance.tcl]
+source [file join [file dirname [info script]] test_clock.tcl]
+balance_test_clocks
+
 # Open the routing for changes
 remove_fillers
 global_route -start_incremental
@@ -48,11 +55,16 @@ foreach inst [$block getInsts] {
 puts "eco: $upsized clock delay chains end in a drive-4 buffer"
 
 # Repair slew and capacitance, then the setup and hold that this costs
+# Hold is repaired with test_mode high too, since the balance above moves the test clocks. A trial on the third
+# pass's routed database left hold 0.021 ns short at typical after a margin of 0.03 ns here, so the margin is 0.05 ns.
 unset_case_analysis [get_ports test_mode]
 repair_design -slew_margin 20 -cap_margin 20
 set_case_analysis 0 [get_ports test_mode]
 repair_timing -setup -setup_margin 0.0 -repair_tns 100 -max_passes 10
-repair_timing -hold -hold_margin 0.03 -max_buffer_percent 1
+repair_timing -hold -hold_margin 0.05 -max_buffer_percent 1
+set_case_analysis 1 [get_ports test_mode]
+repair_timing -hold -hold_margin 0.05 -max_buffer_percent 1
+set_case_analysis 0 [get_ports test_mode]
 repair_timing -setup -setup_margin 0.0 -skip_last_gasp
 
 # Legalize the new cells and route the changes

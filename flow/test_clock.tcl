@@ -190,9 +190,16 @@ proc balance_test_clocks {} {
   if {![llength $rest] || ![llength $groups]} {
     error "test clock balance: [llength $rest] port registers on the tree and [llength $groups] muxes with port registers"
   }
+  # The muxes' port registers outnumber the rest and set the mean, so the target is also kept within 0.35 ns of the
+  # latest port register on the tree that no delay of its own can move: one that a port reaches
+  set outputs [output_registers]
   set target [mean_latency $latencies $rest]
-  puts [format "test clock balance: %d port registers, %d on the tree at a mean of %.3f ns" [llength $ports] \
-    [llength $rest] $target]
+  set latest [tcl::mathfunc::max {*}[lmap register $rest {
+    expr {$register in $outputs ? [continue] : [mean_latency $latencies [list $register]]}
+  }]]
+  puts [format "test clock balance: %d port registers, %d on the tree at a mean of %.3f ns, latest input register %.3f ns" \
+    [llength $ports] [llength $rest] $target $latest]
+  set target [expr {max($target, $latest - 0.35)}]
 
   # A delay chain's cells give less than their nominal step on short wires, so a second round takes up what is left
   foreach round {1 2} {
@@ -214,7 +221,7 @@ proc balance_test_clocks {} {
   # which its output budget allows: the message outputs have 19 ns of msg_clk's 34 ns, and irq and scan_out are bounded
   # from their register's clock pin.
   set target [mean_latency $latencies $ports]
-  foreach register [output_registers] {
+  foreach register $outputs {
     set gap [expr {$target - [mean_latency $latencies [list $register]]}]
     if {$gap > 0.3} {
       insert_delay [list [$register findITerm CLK]] $gap
