@@ -54,11 +54,36 @@ foreach inst [$block getInsts] {
 }
 puts "eco: $upsized clock delay chains end in a drive-4 buffer"
 
+# Delay the message unit's output register inputs once more
+# The first repair stage puts four delay cells in front of them, and the message clock stays out of hold repair (see
+# flow/incremental.tcl). Sign-off of 9ce961e found msg_data[4]'s register still 0.049 ns short of hold at the fast
+# corner, with about 9 ns of setup to spare, so each of those inputs takes one more delay cell.
+set delayed_inputs 0
+foreach inst [$block getInsts] {
+  if {![regexp {^u_core\.u_message\.u_output\.msg_data\\\[\d+\\\]} [$inst getName]]} {
+    continue
+  }
+  set pin [$inst findITerm D]
+  set net [$pin getNet]
+  set delay [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_dlygate4sd3_1] message_input_hold_more_$delayed_inputs]
+  $delay setLocation {*}[$inst getLocation]
+  $delay setPlacementStatus PLACED
+  set delayed [odb::dbNet_create $block message_input_hold_more_${delayed_inputs}_x]
+  $pin disconnect
+  [$delay findITerm A] connect $net
+  [$delay findITerm X] connect $delayed
+  $pin connect $delayed
+  incr delayed_inputs
+}
+puts "eco: $delayed_inputs message output register inputs delayed once more"
+
 # Repair slew and capacitance, then the setup and hold that this costs
 # Hold is repaired with test_mode high too, since the balance above moves the test clocks. A trial on the third
 # pass's routed database left hold 0.021 ns short at typical after a margin of 0.03 ns here, so the margin is 0.05 ns.
 unset_case_analysis [get_ports test_mode]
+set held [hold_diode_fanout_nets 8]
 repair_design -slew_margin 20 -cap_margin 20
+release_nets $held
 set_case_analysis 0 [get_ports test_mode]
 repair_timing -setup -setup_margin 0.0 -repair_tns 100 -max_passes 10
 repair_timing -hold -hold_margin 0.05 -max_buffer_percent 1

@@ -56,7 +56,51 @@ proc route_changes {before reports {placed {}}} {
   filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
   set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
   detailed_route -output_drc $reports/drc.rpt -verbose 1
+  route_open_nets $reports
   mend_antennas $reports
+}
+
+# Route the nets that the incremental global route left without guides
+# In the second repair stage of 9ce961e the incremental global route gave no guide to one new clock net, from a delay
+# cell to the register beside it, and the detailed router left it open, which sign-off's parasitics check found. Each
+# net with pins and no wire gets guides on Metal1 to Metal3 over its pins, and the router runs again. A net still
+# open stops the stage.
+proc route_open_nets {reports} {
+  set tech [[ord::get_db] getTech]
+  set margin [expr {5 * [$::block getDbUnitsPerMicron]}]
+  set open [open_nets]
+  if {![llength $open]} {
+    return
+  }
+  foreach net $open {
+    set box [$net getTermBBox]
+    set rect [odb::Rect]
+    $rect init [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] [expr {[$box xMax] + $margin}] \
+      [expr {[$box yMax] + $margin}]
+    foreach name {Metal1 Metal2 Metal3} {
+      set layer [$tech findLayer $name]
+      odb::dbGuide_create $net $layer $layer $rect 0
+    }
+  }
+  puts "incremental: [llength $open] nets without a wire get guides: [lmap net $open {$net getName}]"
+  detailed_route -output_drc $reports/drc.rpt -verbose 1
+  set open [open_nets]
+  if {[llength $open]} {
+    error "incremental: [llength $open] nets still without a wire: [lmap net $open {$net getName}]"
+  }
+}
+
+proc open_nets {} {
+  set open {}
+  foreach net [$::block getNets] {
+    if {[$net isSpecial] || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+      continue
+    }
+    if {[$net getWire] eq "NULL"} {
+      lappend open $net
+    }
+  }
+  return $open
 }
 
 # Repair antennas
@@ -129,4 +173,42 @@ proc upsize_slow_buffers {slew} {
     }
   }
   puts "upsize: $upsized buffers over $slew ns of slew made drive-8"
+}
+
+# Hold the nets that only antenna diodes take over the fanout limit
+# The resizer counts antenna diodes as fanout, and sign-off does not. Antenna repair put up to 18 diodes on reset tree
+# nets of eight buffers, and the second repair of 9ce961e then split such nets behind drive-1 buffers that it sized
+# without their wires: sign-off found one driving 912 fF and the datapath reset 5.66 ns late for recovery. Nets whose
+# other loads are within the limit are set dont_touch while the resizer repairs fanout, and released after.
+proc hold_diode_fanout_nets {limit} {
+  set held {}
+  foreach net [$::block getNets] {
+    if {[$net isSpecial] || [$net isDoNotTouch]} {
+      continue
+    }
+    set diodes 0
+    set others 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      if {[[[$iterm getInst] getMaster] getName] eq "sg13g2_antennanp"} {
+        incr diodes
+      } else {
+        incr others
+      }
+    }
+    if {$diodes > 0 && $diodes + $others > $limit && $others <= $limit} {
+      $net setDoNotTouch 1
+      lappend held $net
+    }
+  }
+  puts "hold: [llength $held] nets over $limit loads only with their antenna diodes left to sign-off's count"
+  return $held
+}
+
+proc release_nets {nets} {
+  foreach net $nets {
+    $net setDoNotTouch 0
+  }
 }
