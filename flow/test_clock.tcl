@@ -45,56 +45,63 @@ proc reaches_output_pad {net} {
   return 0
 }
 
-# Registers that a port reaches through buffers and delay cells, or that reach a port so
-proc port_registers {} {
+# Registers that an input pad reaches through buffers and delay cells
+proc input_registers {} {
   set registers {}
   foreach pad [$::block getInsts] {
-    set master [[$pad getMaster] getName]
-    if {[$pad getName] in $::test_clock_skipped_pads} {
+    if {[$pad getName] in $::test_clock_skipped_pads || [[$pad getMaster] getName] ne "sg13g2_IOPadIn"} {
       continue
     }
-    if {$master eq "sg13g2_IOPadIn"} {
-      set nets [list [[$pad findITerm p2c] getNet]]
-      while {[llength $nets]} {
-        set nets [lassign $nets net]
-        if {$net eq "NULL"} {
+    set nets [list [[$pad findITerm p2c] getNet]]
+    while {[llength $nets]} {
+      set nets [lassign $nets net]
+      if {$net eq "NULL"} {
+        continue
+      }
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
           continue
         }
-        foreach iterm [$net getITerms] {
-          if {[$iterm isOutputSignal]} {
-            continue
-          }
-          set inst [$iterm getInst]
-          set cell [[$inst getMaster] getName]
-          if {[string match sg13g2_buf* $cell] || [string match sg13g2_dlygate* $cell]} {
-            lappend nets [[$inst findITerm X] getNet]
-          } elseif {[string match sg13g2_sdf* $cell] && [[$iterm getMTerm] getName] in {D SCD}} {
-            lappend registers $inst
-          }
+        set inst [$iterm getInst]
+        set cell [[$inst getMaster] getName]
+        if {[string match sg13g2_buf* $cell] || [string match sg13g2_dlygate* $cell]} {
+          lappend nets [[$inst findITerm X] getNet]
+        } elseif {[string match sg13g2_sdf* $cell] && [[$iterm getMTerm] getName] in {D SCD}} {
+          lappend registers $inst
         }
       }
-    } elseif {[string match sg13g2_IOPadOut* $master]} {
-      set net [[$pad findITerm c2p] getNet]
-      for {set depth 0} {$depth < 12 && $net ne "NULL"} {incr depth} {
-        set driver ""
-        foreach iterm [$net getITerms] {
-          if {[$iterm isOutputSignal]} {
-            set driver [$iterm getInst]
-          }
+    }
+  }
+  return [lsort -unique $registers]
+}
+
+# Registers that a port reaches through buffers and delay cells, or that reach a port so
+proc port_registers {} {
+  set registers [input_registers]
+  foreach pad [$::block getInsts] {
+    if {[$pad getName] in $::test_clock_skipped_pads || ![string match sg13g2_IOPadOut* [[$pad getMaster] getName]]} {
+      continue
+    }
+    set net [[$pad findITerm c2p] getNet]
+    for {set depth 0} {$depth < 12 && $net ne "NULL"} {incr depth} {
+      set driver ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
         }
-        if {$driver eq ""} {
-          break
-        }
-        set cell [[$driver getMaster] getName]
-        if {[string match sg13g2_sdf* $cell]} {
-          lappend registers $driver
-          break
-        }
-        if {![string match sg13g2_buf* $cell] && ![string match sg13g2_dlygate* $cell]} {
-          break
-        }
-        set net [[$driver findITerm A] getNet]
       }
+      if {$driver eq ""} {
+        break
+      }
+      set cell [[$driver getMaster] getName]
+      if {[string match sg13g2_sdf* $cell]} {
+        lappend registers $driver
+        break
+      }
+      if {![string match sg13g2_buf* $cell] && ![string match sg13g2_dlygate* $cell]} {
+        break
+      }
+      set net [[$driver findITerm A] getNet]
     }
   }
   return [lsort -unique $registers]
@@ -219,9 +226,14 @@ proc balance_test_clocks {} {
 
   # An output register that still stands early gets a delay of its own. Its clock then comes later in operation too,
   # which its output budget allows: the message outputs have 19 ns of msg_clk's 34 ns, and irq and scan_out are bounded
-  # from their register's clock pin.
+  # from their register's clock pin. A register that an input also reaches is left alone, since a later clock costs
+  # that input hold: at 9ce961e msg_valid's register, behind msg_ready, missed hold by 0.42 ns in capture.
   set target [mean_latency $latencies $ports]
+  set inputs [input_registers]
   foreach register $outputs {
+    if {$register in $inputs} {
+      continue
+    }
     set gap [expr {$target - [mean_latency $latencies [list $register]]}]
     if {$gap > 0.3} {
       insert_delay [list [$register findITerm CLK]] $gap
