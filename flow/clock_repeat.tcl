@@ -4,10 +4,11 @@
 # Sign-off of 26d8883 found 22 clock pins over 150 ps of slew at typical, up to 832 ps, each on a tree or delay-chain
 # net whose buffer stands 250 to 700 um from some of its sinks: legalization moves tree buffers out of the macro rows,
 # and a leaf can take registers on both sides of a row. Sinks farther than the given distance from their driver get a
-# drive-8 buffer of their own, on the same net, beside the sink nearest their centre, in groups of at most eight that
-# span less than that distance. Each stands at the pin nearest the group's centre, since a memory's origin lies across
-# the memory from its clock pin, and the net's own driver becomes a drive-8 buffer, so that the sinks left near it
-# see a sharp edge behind the longer wire.
+# drive-8 buffer of their own, on the same net, in groups of at most eight that span less than that distance, and so
+# do the net's near sinks, so that every sink gets one buffer more and the net's sinks keep their balance; at 9ce961e
+# only the far sinks were repeated, which put a buffer's delay between them and the near ones. Each buffer stands at
+# the pin nearest its group's centre, since a memory's origin lies across the memory from its clock pin, and the
+# net's own driver becomes a drive-8 buffer, since it now drives the longer wires.
 proc repeat_far_clock_sinks {distance} {
   set block [ord::get_db_block]
   set db [ord::get_db]
@@ -35,23 +36,25 @@ proc repeat_far_clock_sinks {distance} {
       continue
     }
     lassign [$driver getLocation] x0 y0
-    set far {}
+    set far 0
+    set points {}
     foreach iterm $sinks {
       set box [$iterm getBBox]
       set x [expr {([$box xMin] + [$box xMax]) / 2}]
       set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      lappend points [list $x $y $iterm]
       if {abs($x - $x0) + abs($y - $y0) > $reach} {
-        lappend far [list $x $y $iterm]
+        set far 1
       }
     }
-    if {![llength $far]} {
+    if {!$far} {
       continue
     }
     incr nets
     if {[[$driver getMaster] getName] ne "sg13g2_buf_8"} {
       replace_cell [$driver getName] sg13g2_buf_8
     }
-    foreach group [split_points_within $far $reach] {
+    foreach group [split_points_within $points $reach] {
       set x_sum 0
       set y_sum 0
       foreach point $group {
