@@ -11,3 +11,4 @@ repair stage trial,d1f69e9,detailed route and repair (signoff timing only),-2.68
 first full pass,685ef22,GDS and full sign-off,-0.565,-2.66,-1.563 slow / -0.779 fast,0,18662,4104999,38347,first_full_pass.rst
 second full pass,de70829,GDS and full sign-off,-0.501,-3.40,+0.064 slow / +0.003 fast,0,18660,4104999,38325,second_full_pass.rst
 third full pass,26d8883,GDS and full sign-off,-0.375,-0.82,+0.049 slow / +0.022 fast,0,0,4104999,38310,third_full_pass.rst
+fourth full pass,9ce961e,GDS and full sign-off,-0.180,-0.80,-0.0002 slow / -0.049 fast,0,0,4104999,38310,fourth_full_pass.rst

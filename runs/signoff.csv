@@ -5,16 +5,16 @@ dongola,bench_idle_end_ns,1.83059e+06
 dongola,bench_idle_start_ns,1.68059e+06
 dongola,bench_partial_end_ns,2.69281e+06
 dongola,bench_partial_start_ns,1.54708e+06
-dongola,cell_area_um2,903867
+dongola,cell_area_um2,943450
 dongola,core_area_um2,4.105e+06
 dongola,die_area_um2,7.48964e+06
-dongola,excepted_endpoints,27500
-dongola,exceptions,16
-dongola,hold_slack_ns,0.02219
-dongola,max_delays_ns,8.51
+dongola,excepted_endpoints,27661
+dongola,exceptions,19
+dongola,hold_slack_ns,-0.424971
+dongola,max_delays_ns,25.53
 dongola,period_ns,8.51
-dongola,power_mw,34.8196
-dongola,setup_slack_ns,-4.24595
+dongola,power_mw,36.3546
+dongola,setup_slack_ns,-5.89864
 dongola,synth_cells,38310
-dongola,timed_endpoints,86438
-dongola,wire_length_um,3.84013e+06
+dongola,timed_endpoints,86510
+dongola,wire_length_um,3.98502e+06

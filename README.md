@@ -4,52 +4,54 @@ Dongola is an Argos-3 high-data-rate burst demodulator and Viterbi decoder chip 
 
 <img src="runs/routed.png" width="360" alt="Routed chip: pad ring, six macro rows, the keep-out square in the north-east corner">
 
-The routed chip of *Third full pass* (commit 26d8883). From the bottom: the sample buffer row, the bin banks, the channel state and path metrics, and the survivor rows, with the logic between them. The red square in the north-east corner is the keep-out for the analog group.
+The routed chip of *Fourth full pass* (flow files of commit 9ce961e). From the bottom: the sample buffer row, the bin banks, the channel state and path metrics, and the survivor rows, with the logic between them. The red square in the north-east corner is the keep-out for the analog group.
 
 ## Targets and results
 
-Each figure names the run that gave it. The full sign-off figures come from *Third full pass* in `runs/` (the flow from synthesis to GDS and `signoff run` with the files of commit 26d8883). Commit da09fbe, which changes only the scan stitching, came after that run. **The chip is not signed off:** that run ends SIGNOFF FAIL on setup, test-mode ports, slew and capacitance, clock slew and port skew, and one crossing, and on a stale pending row for DRC, whose rules all pass.
+Each figure names the run that gave it. The full sign-off figures come from *Fourth full pass* in `runs/`: the flow from placement to GDS on the files of commit 9ce961e (synthesis, floorplan and grid taken unchanged from the third pass), and `signoff run` with the files of commit f7fb849. Commits 8bf28ee to e321f26 came after that run; the record gives the partial sign-off figures of trials of their repair stages. **The chip is not signed off:** the fourth pass ends SIGNOFF FAIL on one open clock net (`parasitics`, `routing`, `lvs`), with recovery, setup, hold, capture outputs, slew and capacitance, clock slew and capture port skew open.
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
-| function | every bench run passes | 8 of 8 runs pass | *Third full pass* |
-| sustained workload | 32 channels tracked, frame within 300 cycles | 32 channels, 263 cycles | bench run `workload`, *Third full pass* |
-| BIST | passes on all 14 macros in final-netlist simulation | gate-level simulation passes, 16 of 16 items | *Third full pass* |
-| coverage | 90% of lines and branches | passes (`coverage`, 3 of 3) | *Third full pass*; also in CI |
-| mutants | 85% of 30, 70% of 20 in control logic | passes (`mutants`, 2 of 2): 26 of 30, and 19 of 20 in control logic with one more proved equivalent; 5 survivors listed below | *Third full pass*; also in CI |
-| core clock, setup | no negative slack in any mode | -0.375 ns at the slow corner in `func` and `bist` (8 endpoints), -2.21 ns in `capture` (9 endpoints); met at typical and fast | *Third full pass* |
-| core clock, hold | no negative slack | met in every mode and corner (worst +0.022 ns, fast) | *Third full pass* |
-| reset recovery and removal | no negative slack | met in every mode and corner | *Third full pass* |
-| ports | sample 13 ns, message 15 ns, SPI 40 ns | met in `func`, `bist` and `shift`; outputs up to -4.25 ns in `capture` | *Third full pass* |
-| electrical | Liberty's slew and capacitance limits | 24 pins over slew, 13 over capacitance at the slow corner | *Third full pass* |
-| clock tree | 150 ps slew at typical, port skew | 22 pins over 150 ps (worst 832 ps); port skew 1.47 ns in `shift` and `capture` | *Third full pass* |
-| crossings | every crossing through a known scheme | 13 of 14; a scan lockup latch follows the first stage of one reset synchronizer | *Third full pass* |
-| size | about 31,000 cells with scan | 38,310 cells, four lanes | sign-off's count of the synthesis of 26d8883 |
-| floorplan | 53% starting utilization, square core | 2,026 um core; 58% after routing; die 2,737 um | *Third full pass* |
-| constraints | every mode constrained, every exception with its reason | `sdc` 40 of 40, `constrained` and `exceptions` pass | *Third full pass* |
-| equivalence, LVS | clean | equivalence 6 of 6, LVS 26 of 26 | *Third full pass* |
-| routing, antenna | no overflow, no violation | overflow 0, router 0, antenna passes | *Third full pass* |
-| static IR drop | under 1.6% at full-load power | VDD 6.04 mV (0.50%), VSS 5.56 mV (0.46%); passes (`ir`, 2 of 2) | *Third full pass* |
-| DRC | clean | every rule of the kit's decks passes as sign-off counts it; the check fails only on a stale pending row | *Third full pass* |
-| scan | four chains balanced within one flop | 1,641, 1,641, 1,640 and 1,640 flops; every bit shifts through | `scan_shift.py`, *Third full pass* |
-| clock gating | at least 90% of flops behind a gate, in levels | 98.5%, three levels | `clock_gating.py`, *Third full pass* |
-| reset | no control output unknown after reset | none unknown in 2,601 cycles | `reset_xcheck.py`, *Third full pass* |
-| power | core power: idle under 15%, partial load under 30% of full load | full 31.14 mW, partial 3.79 mW (12.2%), idle 3.14 mW (10.1%) | `power_ratios.py`, *Third full pass* |
+| function | every bench run passes | 8 of 8 runs pass | *Fourth full pass* |
+| sustained workload | 32 channels tracked, frame within 300 cycles | 32 channels, 263 cycles | bench run `workload`, *Fourth full pass* |
+| BIST | passes on all 14 macros in final-netlist simulation | gate-level simulation passes, 16 of 16 items | *Fourth full pass* |
+| coverage | 90% of lines and branches | passes (`coverage`, 3 of 3) | *Fourth full pass*; also in CI |
+| mutants | 85% of 30, 70% of 20 in control logic | passes (`mutants`, 2 of 2); the same 5 survivors as before, listed below | *Fourth full pass*; also in CI |
+| core clock, setup | no negative slack in any mode | -0.18 ns at the slow corner in `func` and `bist` (12 endpoints); -3.88 ns in `shift` and `capture` from `rst_n` into the damaged reset tree | *Fourth full pass* |
+| core clock, hold | no negative slack | -0.049 ns at the fast corner on the message output registers; -0.42 ns at the slow corner in `capture` from `msg_ready` | *Fourth full pass* |
+| reset recovery and removal | no negative slack | recovery -5.66 ns on 3,031 reset pins in every mode; met in the trial of 8bf28ee | *Fourth full pass*; trial in its record |
+| ports | sample 13 ns, message 15 ns, SPI 40 ns | met in `func`, `bist` and `shift`; capture outputs up to -1.22 ns, for which no strobe time fits every corner | *Fourth full pass* |
+| electrical | Liberty's slew and capacitance limits | 65 pins over slew and 11 over capacitance at the slow corner, nearly all on the reset tree; 26 and 6 in the trial | *Fourth full pass*; trial in its record |
+| clock tree | 150 ps slew at typical, port skew | 5 pins over 150 ps (worst 197 ps); port skew met in `func`, `bist` and `shift`, 0.83 ns against 0.5 ns in `capture` | *Fourth full pass* |
+| crossings | every crossing through a known scheme | passes, 14 of 14 | *Fourth full pass* |
+| size | about 31,000 cells with scan | 38,310 cells, four lanes | sign-off's count of the synthesis of 26d8883, unchanged since |
+| floorplan | 53% starting utilization, square core | 2,026 um core; 59% after routing; die 2,737 um | *Fourth full pass* |
+| constraints | every mode constrained, every exception with its reason | `sdc` 40 of 40, `constrained` and `exceptions` pass | *Fourth full pass* |
+| equivalence, LVS | clean | equivalence 6 of 6; LVS 25 of 26, the open clock net | *Fourth full pass* |
+| routing, antenna | no overflow, no violation | overflow 0, router 0, antenna passes; one clock net left unrouted | *Fourth full pass* |
+| static IR drop | under 1.6% at full-load power | VDD 6.60 mV (0.55%), VSS 5.94 mV (0.50%); passes (`ir`, 2 of 2) | *Fourth full pass* |
+| DRC | clean | passes (`drc`, 3 of 3); 898 Pad.fR markers where a bond pad meets its I/O cell lie inside the pad cells and are not counted | *Fourth full pass* |
+| scan | four chains balanced within one flop | 1,641, 1,641, 1,640 and 1,640 flops; every bit shifts through | `scan_shift.py`, *Fourth full pass* |
+| clock gating | at least 90% of flops behind a gate, in levels | 98.5%, three levels | `clock_gating.py`, *Fourth full pass* |
+| reset | no control output unknown after reset | none unknown in 2,601 cycles | `reset_xcheck.py`, *Fourth full pass* |
+| power | core power: idle under 15%, partial load under 30% of full load | full 32.67 mW, partial 4.26 mW (13.0%), idle 3.57 mW (10.9%) | `power_ratios.py`, *Fourth full pass* |
 
 ## What is closed and what is open
 
-Closed: the specification and interface, the review table, the bit-exact reference model, the full RTL at four lanes, the testbench with coverage and mutants in CI, the unit testbenches, constraints for all four modes, and the flow from synthesis to a GDS with pad ring, seal ring and fill. The whole sign-off and the project's own scripts have run three times on the full chip (*First full pass* at 685ef22, *Second full pass* at de70829, *Third full pass* at 26d8883). Hold, recovery and removal, the ports in operation and in shift, gate-level simulation with BIST, equivalence, LVS, antenna, IR drop, the DRC rules, the power ratios, and the scan, reset, gating and floorplan scripts pass on the final database.
+Closed: the specification and interface, the review table, the bit-exact reference model, the full RTL at four lanes, the testbench with coverage and mutants in CI, the unit testbenches, constraints for all four modes, and the flow from synthesis to a GDS with pad ring, seal ring and fill. The whole sign-off and the project's own scripts have run four times on the full chip (*First full pass* at 685ef22, *Second full pass* at de70829, *Third full pass* at 26d8883, *Fourth full pass* at 9ce961e). In the fourth pass DRC, crossings, gate-level simulation with BIST, equivalence, antenna, IR drop, power, the power ratios, and the scan, reset, gating and floorplan scripts pass on the final database, and port skew passes in every mode but `capture`.
 
-Open, each with its figure in `signoff/pending`:
+Open, each with its figure in `signoff/pending` where sign-off judges it:
 
-- Setup at the slow corner misses by 0.375 ns in `func` and `bist`, from the BIST active flag into sample buffer bank 3's address pins, and by 2.21 ns in `capture`, where a scan lockup latch drives 411 fF into the sample interface's scan input.
-- Electrical: 24 slew and 13 capacitance misses that neither repair stage changed, mostly scan lockup latch outputs on long chain wires and memory address pins.
-- Clock slew at typical (22 pins, worst 832 ps) and port skew in the test modes: `msg_valid`'s register is clocked 1.47 ns before the mean of the port registers with `test_mode` high.
-- Capture outputs: no single capture strobe time fits every output behind the 16 mA pads (up to -4.25 ns, `msg_clk` strobed at the edge).
-- Crossings: the scan stitching ran a chain from the sample-side reset synchronizer's second stage into its first, which then also drove a lockup latch. Commit da09fbe keeps each first stage straight ahead of its second stage; it has been checked at the scan stage alone, not yet through the flow and sign-off.
+- One clock net of the fourth pass, from a delay cell of the second repair's test clock balance to a chain's last flop, was left unrouted by the incremental router; `parasitics`, `routing` and `lvs` fail on it. Commit 8bf28ee routes such nets over guides of their own and stops the stage if one stays open; a trial routed this net with no violation, but no full pass has run with it.
+- Recovery misses by 5.66 ns on 3,031 reset pins, and most slew and capacitance misses sit on the same reset tree: the second repair split reset nets that antenna diodes had taken past fanout 8, behind drive-1 buffers. Commit 8bf28ee keeps it off such nets; in its trial recovery met in every mode.
+- Setup at the slow corner misses by 0.18 ns in `func` and `bist` (12 endpoints, the sample buffer into detector lane 3).
+- Hold at the fast corner misses by 0.049 ns on the message output registers, which stay out of the flow's hold repair; commit 8bf28ee adds a delay cell in front of each, and its trial met that hold.
+- Capture: `msg_ready` misses hold by 0.42 ns at the slow corner, behind a delay that the test clock balance gave `msg_valid`'s register (commit e321f26 stops that, not yet run through a repair stage); outputs miss the strobe by up to 1.22 ns, and no strobe time fits every corner at an 8.51 ns capture cycle, since the outputs come 3.7 ns after the edge at the fast corner and 12.5 ns at the slow one; setup misses by 1.94 ns behind a scan lockup latch that drives 435 fF (commit bfaf8fd buffers such outputs; in its trial no lockup latch was over 300 fF).
+- Port skew in `capture` (0.83 ns against 0.5 ns, 13 of 46 port registers): the sample port registers sit on three leaf nets of the sample tree up to 0.66 ns apart, which nothing balances in `test_mode`. Clock slew at typical on 5 pins (worst 197 ps); in the trial of bfaf8fd no pin was over.
+- Memory address and BIST address pins over the memories' slew limits (up to 0.93 ns against 0.60 ns at the slow corner, 0.61 ns against 0.38 ns at the fast one).
 - The chip has 38,310 cells, 24% over the planned 31,000. The locked size ceiling of 62,000 cells is twice the planned figure, so the sign-off size check cannot see this.
-- The same five mutants survived in the second and third passes, and none can be caught from the ports by a bench of reasonable length: two saturating counters that need 65,535 drops or 524,287 frames without a PPS edge, a BIST collar range check that only a faulty memory shows, a synchronizer entry whose lost reset every assignment overwrites before use, and a multiplier step count whose mutant looks equivalent from reading the RTL (the multiplier is 0 whenever that count is), which the sign-off prover did not settle.
-- The eight bench runs take 75 to 117 s together, against an aim of 40 s. The chip simulates at about 45,000 core cycles a second.
+- The same five mutants survived in the second, third and fourth passes, and none can be caught from the ports by a bench of reasonable length: two saturating counters that need 65,535 drops or 524,287 frames without a PPS edge, a BIST collar range check that only a faulty memory shows, a synchronizer entry whose lost reset every assignment overwrites before use, and a multiplier step count whose mutant looks equivalent from reading the RTL (the multiplier is 0 whenever that count is), which the sign-off prover did not settle.
+- The eight bench runs take 75 to 131 s together, against an aim of 40 s. The chip simulates at about 45,000 core cycles a second.
 
 ## Using the repository
 
