@@ -109,13 +109,13 @@ Setup in ``func`` and ``bist`` (-0.18 ns, 12 endpoints), from the sample buffer'
 
 Hold in ``func`` at the message output registers (-0.049 ns at the fast corner). The message clock stays out of the flow's hold repair, as before; commit 8bf28ee adds a fifth delay cell in front of each of those inputs.
 
-Capture: ``msg_ready`` 0.42 ns short of hold at the slow corner. The tester changes inputs half a period after the edge, and the test clock balance had given ``msg_valid``'s register, which ``msg_ready`` reaches, a delay of its own, so that its clock came 5.7 ns after the edge. Commit d9aacb4 moved the input change to three quarters of a period, and the trial below then met that hold, but sign-off's ``sdc`` check wants each capture input delay to span the half period, and commit 949bc79 reverted it. Commit e321f26 keeps the balance from delaying a register that an input reaches; it has not run through a repair stage. Outputs miss the strobe 3 ns after the next edge by up to 1.22 ns. With every output at its slow-corner latest (12.48 ns after the edge, ``scan_out[0]``) and its fast-corner earliest (3.70 ns, ``irq``), no strobe time after the next edge fits both, so this miss stands until the capture outputs are strobed on another protocol, for which the constraints would need a multicycle path with its proof. Capture setup (-1.94 ns) into ``u_sample_if.u_acknowledge_sync``'s scan input behind ``scan_lockup_0_212``, whose output still drives 435 fF over 445 um: the scan stage's repair did not buffer it.
+Capture: ``msg_ready`` 0.42 ns short of hold at the slow corner. The tester changes inputs half a period after the edge, and the test clock balance had given ``msg_valid``'s register, which ``msg_ready`` reaches, a delay of its own, so that its clock came 5.2 ns after the edge. Commit d9aacb4 moved the input change to three quarters of a period, and the trial below then met that hold, but sign-off's ``sdc`` check wants each capture input delay to span the half period, and commit 949bc79 reverted it. Commit e321f26 keeps the balance from delaying a register that an input reaches; it has not run through a repair stage. Outputs miss the strobe 3 ns after the next edge by up to 1.22 ns. With every output at its slow-corner latest (12.48 ns after the edge, ``scan_out[0]``) and its fast-corner earliest (3.70 ns, ``irq``), no strobe time after the next edge fits both, so this miss stands until the capture outputs are strobed on another protocol, for which the constraints would need a multicycle path with its proof. Capture setup (-1.94 ns) into ``u_sample_if.u_acknowledge_sync``'s scan input behind ``scan_lockup_0_212``, whose output still drives 433 fF over 445 um: the scan stage's repair did not buffer it.
 
 Port skew in ``capture``: the sample port registers span 4.96 to 5.77 ns at the slow corner, where the third pass had them within 0.3 ns, and 13 of the 46 port registers lie over 0.5 ns from their mean. In the second trial below they sit on three leaf nets of the sample tree, 5.07 to 5.13, 5.36 and 5.68 to 5.74 ns; the test clock balance moves each mux's registers together, and nothing in the flow balances those leaves against each other in ``test_mode``.
 
 Clock slew at typical: 5 pins over 150 ps, worst 197 ps at ``u_sample_buffer.frame_busy``.
 
-Electrical besides the reset tree: memory BIST address pins up to 0.61 ns against 0.38 ns at the fast corner, memory address pins up to 0.93 ns against 0.60 ns at the slow corner, and lockup latch outputs up to 435 fF.
+Electrical besides the reset tree: memory BIST address pins up to 0.61 ns against 0.38 ns at the fast corner, memory address and BIST address pins up to 0.97 ns against 0.60 ns at the slow corner, and lockup latch outputs up to 433 fF.
 
 DRC passes, 3 of 3 items: every rule of the kit's main, extra and density decks as sign-off counts it. Sign-off did not count 898 Pad.fR markers where a bond pad meets its I/O cell, inside the pad cells that it checks as black boxes. The decks' own reports hold 603 M1.b and 6 NW.b1 markers, the same counts as in the third pass, where they lay at the seams of the abutting sample buffer memories, inside the memories' outlines; their places were not read again for this run, and no check item counted them. The flow's own fill count had Metal2 windows down to 25.9% against 25%; the density deck's report holds no marker.
 

@@ -46,9 +46,9 @@ Open, each with its figure in `signoff/pending` where sign-off judges it:
 - Recovery misses by 5.66 ns on 3,031 reset pins, and most slew and capacitance misses sit on the same reset tree: the second repair split reset nets that antenna diodes had taken past fanout 8, behind drive-1 buffers. Commit 8bf28ee keeps it off such nets; in its trial recovery met in every mode.
 - Setup at the slow corner misses by 0.18 ns in `func` and `bist` (12 endpoints, the sample buffer into detector lane 3).
 - Hold at the fast corner misses by 0.049 ns on the message output registers, which stay out of the flow's hold repair; commit 8bf28ee adds a delay cell in front of each, and its trial met that hold.
-- Capture: `msg_ready` misses hold by 0.42 ns at the slow corner, behind a delay that the test clock balance gave `msg_valid`'s register (commit e321f26 stops that, not yet run through a repair stage); outputs miss the strobe by up to 1.22 ns, and no strobe time fits every corner at an 8.51 ns capture cycle, since the outputs come 3.7 ns after the edge at the fast corner and 12.5 ns at the slow one; setup misses by 1.94 ns behind a scan lockup latch that drives 435 fF (commit bfaf8fd buffers such outputs; in its trial no lockup latch was over 300 fF).
+- Capture: `msg_ready` misses hold by 0.42 ns at the slow corner, behind a delay that the test clock balance gave `msg_valid`'s register (commit e321f26 stops that, not yet run through a repair stage); outputs miss the strobe by up to 1.22 ns, and no strobe time fits every corner at an 8.51 ns capture cycle, since the outputs come 3.7 ns after the edge at the fast corner and 12.5 ns at the slow one; setup misses by 1.94 ns behind a scan lockup latch that drives 433 fF (commit bfaf8fd buffers such outputs; in its trial no lockup latch was over 300 fF).
 - Port skew in `capture` (0.83 ns against 0.5 ns, 13 of 46 port registers): the sample port registers sit on three leaf nets of the sample tree up to 0.66 ns apart, which nothing balances in `test_mode`. Clock slew at typical on 5 pins (worst 197 ps); in the trial of bfaf8fd no pin was over.
-- Memory address and BIST address pins over the memories' slew limits (up to 0.93 ns against 0.60 ns at the slow corner, 0.61 ns against 0.38 ns at the fast one).
+- Memory address and BIST address pins over the memories' slew limits (up to 0.97 ns against 0.60 ns at the slow corner, 0.61 ns against 0.38 ns at the fast one).
 - The chip has 38,310 cells, 24% over the planned 31,000. The locked size ceiling of 62,000 cells is twice the planned figure, so the sign-off size check cannot see this.
 - The same five mutants survived in the second, third and fourth passes, and none can be caught from the ports by a bench of reasonable length: two saturating counters that need 65,535 drops or 524,287 frames without a PPS edge, a BIST collar range check that only a faulty memory shows, a synchronizer entry whose lost reset every assignment overwrites before use, and a multiplier step count whose mutant looks equivalent from reading the RTL (the multiplier is 0 whenever that count is), which the sign-off prover did not settle.
 - The eight bench runs take 75 to 131 s together, against an aim of 40 s. The chip simulates at about 45,000 core cycles a second.
