@@ -133,7 +133,8 @@ if {!$test_modes} {
 
   # In shift and capture the sample, SPI and message registers run on clk, so every functional port is timed against the tester's clk at its pin.
   # The tester changes inputs at a fixed time after the clk edge at the pin: 10 ns into the 40 ns shift cycle, and half a period into the capture cycle, which lies after the insertion delay of the tree at every corner.
-  # In shift it strobes outputs 5 ns before the next edge, which leaves spi_miso, launched on the falling edge, its pad delay. In capture it strobes data outputs 3 ns after each edge, so a launched output must arrive after the strobe of the old value and before the strobe after the next edge, because the 16 mA pads alone take 4.3 to 5.4 ns into the board load. spi_miso changes on the falling edge, so in capture its strobe comes 3 ns after each falling edge.
+  # In shift it strobes outputs 5 ns before the next edge, which leaves spi_miso, launched on the falling edge, its pad delay. In capture it compares the outputs once, 15 ns after the last capture edge and before the first shift edge, which comes no sooner than 40 ns after it; outputs launched by an earlier capture edge are not compared. The value that the last shift edge launched is compared in shift, before the capture edge, so a capture output has no later strobe to keep its old value for. spi_miso changes on the falling edge, so in capture its strobe comes 15 ns after the last falling edge.
+  # A strobe one period after each edge does not fit: sign-off of 9ce961e put scan_out[0] 12.48 ns after the clk pin's edge at the slow corner and the earliest output 3.70 ns after it at the fast one, 8.78 ns apart, since the 16 mA pads alone take 4.3 to 5.4 ns into the board load.
   # msg_clk is clk itself in test_mode, passed through the clk input pad, the test mux and its 16 mA output pad. Sign-off of 26d8883 put its edge 2.9 ns after the clk pin at the fast corner and 12.5 ns at the slow one, a spread wider than the 8.51 ns capture cycle, so no strobe time fits it at every corner. In capture it is bounded to two core periods from the clk pin, so that a broken or detoured path still shows, and the tester compares it in shift only, where it is strobed like the data outputs.
   set period [get_property [get_clocks clk] period]
   set test_inputs [get_ports {scan_in[*] samp_strobe samp_i[*] samp_q[*] msg_ready spi_mosi spi_cs_n}]
@@ -151,11 +152,16 @@ if {!$test_modes} {
     set_output_delay -clock clk -max 0.0 [get_ports msg_clk]
     set_output_delay -clock clk -min 0.0 [get_ports msg_clk]
     set_max_delay [expr {2.0 * $period}] -to [get_ports msg_clk]
+    # The strobe 15 ns after the last capture edge lies 2.02 ns before the second edge after it, so the outputs are timed to that edge.
+    set data_outputs [get_ports {scan_out[*] msg_data[*] msg_valid spi_miso irq}]
     set rising_outputs [get_ports {scan_out[*] msg_data[*] msg_valid irq}]
-    set_output_delay -clock clk -max -3.0 $rising_outputs
-    set_output_delay -clock clk -min -3.0 $rising_outputs
-    set_output_delay -clock clk -clock_fall -max -3.0 [get_ports spi_miso]
-    set_output_delay -clock clk -clock_fall -min -3.0 [get_ports spi_miso]
+    set_output_delay -clock clk -max [expr {2.0 * $period - 15.0}] $rising_outputs
+    set_output_delay -clock clk -min 0.0 $rising_outputs
+    set_output_delay -clock clk -clock_fall -max [expr {2.0 * $period - 15.0}] [get_ports spi_miso]
+    set_output_delay -clock clk -clock_fall -min 0.0 [get_ports spi_miso]
+    # Proof of the two-cycle path: the tester program compares the data outputs only after the last capture edge of a pattern, and the next edge after that one is the first shift edge, no sooner than 40 ns later (see the scan test timing in the interface description). An output launched by an earlier capture edge is not compared, so no output is read one period after its launch; one launched by the last edge stays until that shift edge, so it is read once, 15 ns after its launch. The hold check stays at the launching edge.
+    set_multicycle_path -setup 2 -to $data_outputs
+    set_multicycle_path -hold 1 -to $data_outputs
   }
 
   # Reset and PPS stay asynchronous in the test modes. The tester holds rst_n high through shift and capture, and in test_mode it reaches every register straight, so it is bounded to one core period and has no hold check.

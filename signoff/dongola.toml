@@ -81,8 +81,9 @@ name = ["scan_out*", "msg_clk", "msg_data*", "msg_valid", "spi_miso", "irq"]
 modes = ["shift"]
 output_ns = [0.0, 5.0]
 
-# Capture: inputs change half a period after each edge, data outputs are strobed 3 ns after it, and msg_clk, which
-# follows clk, at the edge.
+# Capture: inputs change half a period after each edge; data outputs are compared once, 15 ns after the last capture
+# edge, which the SDC times as a two-cycle path to the second edge after it (2 x 8.51 - 15 = 2.02 ns before that edge),
+# and need not hold past the launching edge; msg_clk, which follows clk, at the edge.
 [[timing.port]]
 name = ["scan_in*", "samp_strobe", "samp_i*", "samp_q*", "msg_ready", "spi_mosi", "spi_cs_n"]
 modes = ["capture"]
@@ -91,7 +92,7 @@ input_ns = [4.255, 4.255]
 [[timing.port]]
 name = ["scan_out*", "msg_data*", "msg_valid", "spi_miso", "irq"]
 modes = ["capture"]
-output_ns = [-3.0, -3.0]
+output_ns = [0.0, 2.02]
 
 [[timing.port]]
 name = ["msg_clk"]
