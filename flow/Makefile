@@ -85,7 +85,7 @@ $(REPAIRED): $(ROUTED) flow/extract.tcl flow/eco.tcl flow/incremental.tcl flow/r
 	$(PINNED_OPENROAD) -log $(@D)/eco.log flow/eco.tcl
 
 $(ELECTRICAL): $(REPAIRED) flow/extract.tcl flow/eco_electrical.tcl flow/incremental.tcl flow/report.tcl \
-  flow/clock_balance.tcl flow/test_clock.tcl $(SDC_FILE)
+  flow/clock_balance.tcl flow/test_clock.tcl flow/electrical.tcl $(SDC_FILE)
 	mkdir -p $(@D)
 	EXTRACT_DB=$(REPAIRED) EXTRACT_DIR=$(@D) $(PINNED_OPENROAD) -log $(@D)/extract.log flow/extract.tcl
 	$(PINNED_OPENROAD) -log $(@D)/eco.log flow/eco_electrical.tcl

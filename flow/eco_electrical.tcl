@@ -18,6 +18,11 @@ set placed [placed_cells]
 # Upsize the buffers that the first repair sized without their wires
 upsize_slow_buffers 0.8
 
+# Buffer the slow logic outputs and memory pins that the resizer leaves alone
+source [file join [file dirname [info script]] electrical.tcl]
+buffer_slow_drivers 0.6 0.5
+repeat_lockup_outputs 300
+
 # Balance the test clock muxes again
 # The first repair stage balanced them before it added the clock repeaters, whose wires this session reads.
 source /opt/signoff/sdc.tcl
@@ -77,6 +82,26 @@ foreach inst [$block getInsts] {
 }
 puts "eco: $delayed_inputs message output register inputs delayed once more"
 
+# Delay msg_ready's path into msg_valid's register
+# In capture msg_ready is timed against clk, half a period after its edge, but hold repair leaves msg_ready out (see
+# flow/incremental.tcl). Sign-off of a trial of bfaf8fd found msg_valid's register 0.36 ns short of hold there at the
+# slow corner, behind the clock delay that the first repair stage gave it, with 4.3 ns of setup to spare in capture
+# and 8.4 ns in operation (read on that trial's database). Its data input takes one delay cell.
+set valid [$block findInst {u_core.u_message.u_output.msg_valid$_DFFE_PN0P_}]
+if {$valid eq "NULL"} {
+  error "eco: no msg_valid register"
+}
+set pin [$valid findITerm D]
+set net [$pin getNet]
+set delay [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_dlygate4sd3_1] message_valid_hold]
+$delay setLocation {*}[$valid getLocation]
+$delay setPlacementStatus PLACED
+set delayed [odb::dbNet_create $block message_valid_hold_x]
+$pin disconnect
+[$delay findITerm A] connect $net
+[$delay findITerm X] connect $delayed
+$pin connect $delayed
+
 # Repair slew and capacitance, then the setup and hold that this costs
 # Hold is repaired with test_mode high too, since the balance above moves the test clocks. A trial on the third
 # pass's routed database left hold 0.021 ns short at typical after a margin of 0.03 ns here, so the margin is 0.05 ns.
@@ -84,6 +109,7 @@ unset_case_analysis [get_ports test_mode]
 set held [hold_diode_fanout_nets 8]
 repair_design -slew_margin 20 -cap_margin 20
 release_nets $held
+buffer_memory_pins 0.45 200 0.17 250
 set_case_analysis 0 [get_ports test_mode]
 repair_timing -setup -setup_margin 0.0 -repair_tns 100 -max_passes 10
 repair_timing -hold -hold_margin 0.05 -max_buffer_percent 1
@@ -91,6 +117,14 @@ set_case_analysis 1 [get_ports test_mode]
 repair_timing -hold -hold_margin 0.05 -max_buffer_percent 1
 set_case_analysis 0 [get_ports test_mode]
 repair_timing -setup -setup_margin 0.0 -skip_last_gasp
+
+# Repair the hold that the last setup repair cost
+# Sign-off of a trial of bfaf8fd found four registers of the sample buffer's frame pointer up to 0.027 ns short of
+# hold at the fast corner after the setup repair above had resized and swapped pins on their paths. With a final hold
+# repair at a margin of 0.05 ns, a second trial still found 0.009 ns missing there, behind 0.78 ns of clock skew
+# between the two registers, so this last repair keeps 0.1 ns. At that margin a third trial found 985 endpoints, and
+# the repair stopped at 1% of the cells in buffers (RSZ-0060), so it may use 3%.
+repair_timing -hold -hold_margin 0.1 -max_buffer_percent 3
 
 # Legalize the new cells and route the changes
 route_changes $before $reports $placed

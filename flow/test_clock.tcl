@@ -45,29 +45,43 @@ proc reaches_output_pad {net} {
   return 0
 }
 
-# Registers that an input pad reaches through buffers and delay cells
-proc input_registers {} {
+# Registers that an input pad reaches, through buffers and delay cells to their data or scan input, or through up to
+# the given number of levels of other logic to their data input
+proc input_registers {{levels 0}} {
   set registers {}
   foreach pad [$::block getInsts] {
     if {[$pad getName] in $::test_clock_skipped_pads || [[$pad getMaster] getName] ne "sg13g2_IOPadIn"} {
       continue
     }
-    set nets [list [[$pad findITerm p2c] getNet]]
+    set nets [list [list [[$pad findITerm p2c] getNet] 0]]
+    set seen [dict create]
     while {[llength $nets]} {
-      set nets [lassign $nets net]
-      if {$net eq "NULL"} {
+      set nets [lassign $nets entry]
+      lassign $entry net depth
+      if {$net eq "NULL" || [dict exists $seen [$net getName]]} {
         continue
       }
+      dict set seen [$net getName] 1
       foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} {
           continue
         }
         set inst [$iterm getInst]
         set cell [[$inst getMaster] getName]
-        if {[string match sg13g2_buf* $cell] || [string match sg13g2_dlygate* $cell]} {
-          lappend nets [[$inst findITerm X] getNet]
-        } elseif {[string match sg13g2_sdf* $cell] && [[$iterm getMTerm] getName] in {D SCD}} {
-          lappend registers $inst
+        set pin [[$iterm getMTerm] getName]
+        if {[string match sg13g2_sdf* $cell]} {
+          if {$pin in {D SCD} && ($depth == 0 || $pin eq "D")} {
+            lappend registers $inst
+          }
+        } elseif {[string match sg13g2_buf* $cell] || [string match sg13g2_dlygate* $cell]} {
+          lappend nets [list [[$inst findITerm X] getNet] $depth]
+        } elseif {$depth < $levels && [string match sg13g2_* $cell]
+                  && ![regexp {^sg13g2_(dllrq|lgcp|slgcp|IOPad|antenna)} $cell]} {
+          foreach output [$inst getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+              lappend nets [list [$output getNet] [expr {$depth + 1}]]
+            }
+          }
         }
       }
     }
@@ -227,9 +241,10 @@ proc balance_test_clocks {} {
   # An output register that still stands early gets a delay of its own. Its clock then comes later in operation too,
   # which its output budget allows: the message outputs have 19 ns of msg_clk's 34 ns, and irq and scan_out are bounded
   # from their register's clock pin. A register that an input also reaches is left alone, since a later clock costs
-  # that input hold: at 9ce961e msg_valid's register, behind msg_ready, missed hold by 0.42 ns in capture.
+  # that input hold: at 9ce961e msg_valid's register, behind msg_ready, missed hold by 0.42 ns in capture. msg_ready
+  # reaches it through the message unit's logic, which the trace at bfaf8fd did not follow, so it follows eight levels.
   set target [mean_latency $latencies $ports]
-  set inputs [input_registers]
+  set inputs [input_registers 8]
   foreach register $outputs {
     if {$register in $inputs} {
       continue
