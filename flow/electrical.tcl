@@ -53,8 +53,8 @@ proc buffer_load {iterm master name location} {
 # saw nothing either. Every logic cell's output that slews more than the given time at the slow corner over more
 # than 60 um, on a path with less than the given setup slack, gets a drive-8 buffer beside it. Clock nets, buffers and
 # delay cells are left to the stages that made them. A trial at 1.0 ns (115 outputs) left lane 3 0.11 ns short behind
-# a drive-1 XNOR of the mixer at 0.71 ns of slew. One at 0.6 ns with no slack bound buffered 554 outputs, and the
-# faster nets, many of them scan paths, left 1,027 hold misses in test_mode, more than the hold repair's buffer limit.
+# a drive-1 XNOR of the mixer at 0.71 ns of slew. At 0.6 ns with no slack bound the same database had 554 such
+# outputs, and 17 with the bound of 0.5 ns, which keeps the buffers to the paths that need them.
 proc buffer_slow_drivers {slew slack} {
   set span [expr {60 * [$::block getDbUnitsPerMicron]}]
   set count 0

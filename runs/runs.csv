@@ -12,3 +12,6 @@ first full pass,685ef22,GDS and full sign-off,-0.565,-2.66,-1.563 slow / -0.779 
 second full pass,de70829,GDS and full sign-off,-0.501,-3.40,+0.064 slow / +0.003 fast,0,18660,4104999,38325,second_full_pass.rst
 third full pass,26d8883,GDS and full sign-off,-0.375,-0.82,+0.049 slow / +0.022 fast,0,0,4104999,38310,third_full_pass.rst
 fourth full pass,9ce961e,GDS and full sign-off,-0.180,-0.80,-0.0002 slow / -0.049 fast,0,0,4104999,38310,fourth_full_pass.rst
+fifth full pass,ef00c58,GDS and full sign-off,-0.529,-2.89,+0.045 slow / -0.022 fast,0,0,4104999,38310,fifth_full_pass.rst
+second repair trial 4,20aaf86,second repair stage (partial sign-off),-0.060,-0.11,+0.020,0,,4104999,38310,fifth_full_pass.rst
+run of 20aaf86,20aaf86,GDS and partial sign-off (no DRC or LVS),-0.023,-0.05,-0.056 fast,0,,4104999,38310,fifth_full_pass.rst
