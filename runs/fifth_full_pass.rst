@@ -151,7 +151,7 @@ The flow then ran again in a fresh clone of commit 20aaf86, on 8 threads, from t
 
 - electrical passes: no pin over its slew or capacitance limit in any mode or corner (from 21 and 4 in the fifth pass).
 - parasitics and routing pass every item (59,082 placed cells, 4,040,363 um of wire, 0 router violations, 0 open nets), and fail only on the pending rows left from the fourth pass; antenna, placement, structure, sdc (40 of 40), exceptions and constrained pass.
-- slack: setup -0.023 ns at the slow corner in ``func`` and ``bist`` (3 endpoints, the sample buffer into detector lane 3); hold -0.056 ns at the fast corner in every mode (2 endpoints, ``u_bist.bist_active`` into ``u_sample_buffer.tracker_pending``); capture setup -0.36 ns (5 endpoints) from ``scan_lockup_0_212`` into ``u_sample_if.u_acknowledge_sync``'s scan input, where the latch's clock comes 10.9 ns after the edge at the slow corner, behind the sample buffer's memory branch and the delay cells of its balance; capture outputs and capture hold meet; recovery meets.
+- slack: setup -0.023 ns at the slow corner in ``func`` and ``bist`` (3 endpoints, the sample buffer into detector lane 3); hold -0.056 ns at the fast corner in every mode (2 endpoints, ``u_bist.bist_active`` into ``u_sample_buffer.tracker_pending``); capture setup -0.36 ns (5 endpoints) from ``scan_lockup_0_212`` into ``u_sample_if.u_acknowledge_sync``'s scan input, where the latch's clock comes 10.9 ns after the edge at the slow corner, behind the sample buffer's memory branch and the delay cells of its balance; capture outputs and capture hold meet; recovery meets. In the trial databases that latch stood beside the flop before it and 430 um from the flop after it, so the long wire lies on the side that has half a cycle less the skew between the two trees. By reading the path, not by a run: its data input is launched a full cycle before the latch closes, so a latch placed beside the next flop would move that wire to the side with time to spare; this was not tried.
 - clocks: port skew in ``capture`` 0.79 ns against 0.5 ns at the slow corner (12 of 46) and 0.57 ns at typical; clock slew at typical at most 116 ps.
 
 DRC, LVS, equivalence, gate-level simulation, power, IR drop and the project's own scripts did not run on this database.

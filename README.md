@@ -47,7 +47,6 @@ Open, each with its figure in `signoff/pending` where sign-off judges it:
 - Capture: in the fifth pass `msg_ready` missed hold by 0.36 ns and the outputs the strobe 3 ns after the next edge by up to 1.25 ns. Commit 67009a5 has the tester compare the outputs once, 15 ns after the last capture edge, and 20aaf86 delays `msg_valid`'s input and gives its register no clock delay of its own; in the run of 20aaf86 both meet. That run leaves capture setup -0.36 ns behind `scan_lockup_0_212`, whose clock comes late through the sample buffer's memory branch.
 - Port skew in `capture`: 0.87 ns against 0.5 ns in the fifth pass, 0.79 ns in the run of 20aaf86 (12 of 46 port registers). The sample port registers sit on three leaf nets of the sample tree up to 0.6 ns apart, and the test clock balance moves each mux's registers together.
 - Memory address pins over the memories' slew limit (21, up to 1.05 ns against 0.6 ns) and data outputs over 64 fF (4, up to 72 fF) in the fifth pass; none in the run of 20aaf86, which had no DRC, LVS, gate-level simulation or power run.
-- The pending rows of the fourth pass's open clock net made `parasitics`, `routing` and `lvs` fail in the fifth pass although every one of their items passed; the rows are gone.
 - The chip has 38,310 cells, 24% over the planned 31,000. The locked size ceiling of 62,000 cells is twice the planned figure, so the sign-off size check cannot see this.
 - The same five mutants survived in the second to fifth passes, and none can be caught from the ports by a bench of reasonable length: two saturating counters that need 65,535 drops or 524,287 frames without a PPS edge, a BIST collar range check that only a faulty memory shows, a synchronizer entry whose lost reset every assignment overwrites before use, and a multiplier step count whose mutant looks equivalent from reading the RTL (the multiplier is 0 whenever that count is), which the sign-off prover did not settle.
 - The eight bench runs take 75 to 131 s together (116 s in the fifth pass), against an aim of 40 s. The chip simulates at about 45,000 core cycles a second.
