@@ -22,6 +22,7 @@ GLOBAL := $(BUILD)/global/dongola.odb
 ROUTED := $(BUILD)/route/dongola.odb
 REPAIRED := $(BUILD)/eco/dongola.odb
 ELECTRICAL := $(BUILD)/eco_electrical/dongola.odb
+LAST_REPAIR := $(BUILD)/eco_final/dongola.odb
 FINAL := $(BUILD)/final/dongola.odb
 GDS := $(BUILD)/final/dongola.gds
 
@@ -30,7 +31,7 @@ OPENROAD = openroad -no_init -no_splash -exit -threads $(THREADS)
 # Stages after placement run on 8 threads whatever THREADS says, so that their results repeat.
 PINNED_OPENROAD = THREADS=8 openroad -no_init -no_splash -exit -threads 8
 
-.PHONY: synth floorplan grid place check early picture clean-flow scan cts global route eco eco-electrical finish check-final \
+.PHONY: synth floorplan grid place check early picture clean-flow scan cts global route eco eco-electrical eco-final finish check-final \
   routed-picture signoff
 
 synth: $(SYNTH)
@@ -43,6 +44,7 @@ global: $(GLOBAL)
 route: $(ROUTED)
 eco: $(REPAIRED)
 eco-electrical: $(ELECTRICAL)
+eco-final: $(LAST_REPAIR)
 finish: $(GDS)
 
 $(SYNTH): $(DESIGN_JSON) $(RTL_FILES) flow/synth.tcl flow/scan_flops.v
@@ -79,7 +81,7 @@ $(ROUTED): $(GLOBAL) flow/route.tcl flow/incremental.tcl flow/report.tcl
 	$(PINNED_OPENROAD) -log $(@D)/route.log flow/route.tcl
 
 $(REPAIRED): $(ROUTED) flow/extract.tcl flow/eco.tcl flow/incremental.tcl flow/reset_tree.tcl flow/report.tcl \
-  flow/clock_balance.tcl flow/test_clock.tcl flow/clock_repeat.tcl $(SDC_FILE)
+  flow/clock_balance.tcl flow/test_clock.tcl flow/clock_repeat.tcl flow/lockup.tcl $(SDC_FILE)
 	mkdir -p $(@D)
 	EXTRACT_DB=$(ROUTED) EXTRACT_DIR=$(@D) $(PINNED_OPENROAD) -log $(@D)/extract.log flow/extract.tcl
 	$(PINNED_OPENROAD) -log $(@D)/eco.log flow/eco.tcl
@@ -90,7 +92,12 @@ $(ELECTRICAL): $(REPAIRED) flow/extract.tcl flow/eco_electrical.tcl flow/increme
 	EXTRACT_DB=$(REPAIRED) EXTRACT_DIR=$(@D) $(PINNED_OPENROAD) -log $(@D)/extract.log flow/extract.tcl
 	$(PINNED_OPENROAD) -log $(@D)/eco.log flow/eco_electrical.tcl
 
-$(GDS) $(FINAL) &: $(ELECTRICAL) flow/finish.tcl flow/stream.py flow/fill.py
+$(LAST_REPAIR): $(ELECTRICAL) flow/extract.tcl flow/eco_final.tcl flow/incremental.tcl flow/report.tcl $(SDC_FILE)
+	mkdir -p $(@D)
+	EXTRACT_DB=$(ELECTRICAL) EXTRACT_DIR=$(@D) $(PINNED_OPENROAD) -log $(@D)/extract.log flow/extract.tcl
+	$(PINNED_OPENROAD) -log $(@D)/eco.log flow/eco_final.tcl
+
+$(GDS) $(FINAL) &: $(LAST_REPAIR) flow/finish.tcl flow/stream.py flow/fill.py
 	mkdir -p $(@D)
 	$(PINNED_OPENROAD) -log $(@D)/finish.log flow/finish.tcl
 
@@ -116,7 +123,7 @@ early: $(PLACED)
 
 clean-flow:
 	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/grid $(BUILD)/place $(BUILD)/scan $(BUILD)/cts $(BUILD)/global \
-	  $(BUILD)/route $(BUILD)/eco $(BUILD)/eco_electrical $(BUILD)/final
+	  $(BUILD)/route $(BUILD)/eco $(BUILD)/eco_electrical $(BUILD)/eco_final $(BUILD)/final
 
 picture: $(PLACED)
 	echo "read_db $(PLACED)" > $(BUILD)/place/def.tcl

@@ -27,37 +27,15 @@ source [file join [file dirname [info script]] clock_balance.tcl]
 source [file join [file dirname [info script]] test_clock.tcl]
 balance_test_clocks
 
+# Move the scan lockup latches beside the flops that they feed (see flow/lockup.tcl)
+# Until 20aaf86 each lockup latch whose output spanned more than 150 um got a drive-4 buffer beside it instead, which
+# left the long wire on the side with half a period, and sign-off found two latches short of setup in capture.
+source [file join [file dirname [info script]] lockup.tcl]
+place_lockup_latches 150 0.5
+
 # Repeat the clock nets out to their far sinks, ahead of the repairs, so that the second repair stage reads their wires
 source [file join [file dirname [info script]] clock_repeat.tcl]
 repeat_far_clock_sinks 150
-
-# Buffer the long outputs of the scan lockup latches
-# A lockup latch stands between the last flop of one tree and the first of the next, and legalization can leave it
-# hundreds of um from the next one. At 9ce961e the scan stage's repair had left scan_lockup_0_212 driving 435 fF over
-# 445 um into a scan input, 1.94 ns late in capture. Each lockup latch whose output pins span more than 150 um gets a
-# drive-4 buffer beside it.
-set lockup_buffers 0
-foreach inst [$block getInsts] {
-  if {![string match scan_lockup_* [$inst getName]] || ![string match sg13g2_dllrq* [[$inst getMaster] getName]]} {
-    continue
-  }
-  set q [$inst findITerm Q]
-  set net [$q getNet]
-  set box [$net getTermBBox]
-  if {[$box dx] + [$box dy] <= 150 * [$block getDbUnitsPerMicron]} {
-    continue
-  }
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] [$inst getName]_buffer]
-  $buffer setLocation {*}[$inst getLocation]
-  $buffer setPlacementStatus PLACED
-  set short [odb::dbNet_create $block [$inst getName]_latched]
-  $q disconnect
-  $q connect $short
-  [$buffer findITerm A] connect $short
-  [$buffer findITerm X] connect $net
-  incr lockup_buffers
-}
-puts "eco: $lockup_buffers scan lockup latch outputs buffered"
 
 # Delay the message outputs
 # msg_clk leaves through a pad like its data, and sign-off, one corner at a time, found msg_valid up to 0.25 ns early

@@ -1,7 +1,7 @@
 # Dongola finish
 
 source [file join [file dirname [info script]] setup.tcl]
-read_db $build/eco_electrical/dongola.odb
+read_db $build/eco_final/dongola.odb
 set block [ord::get_db_block]
 set final $build/final
 set flow [file dirname [info script]]

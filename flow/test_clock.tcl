@@ -3,9 +3,10 @@
 # In test_mode the sample, SPI and message registers take clk through their test clock muxes' A1 pins. The clock tree
 # stage delays each A1 until the latest register under the mux meets the tree's target, which leaves the port
 # registers early: sign-off of 26d8883 put the sample port registers 0.8 to 1.1 ns and msg_valid's register 1.47 ns
-# before the mean of the 46 port registers at the slow corner in capture, against 0.5 ns. This session reads the
-# routed wires, so it measures the port registers themselves and delays each mux's A1 by the gap between the mean of
-# its port registers and the mean of those on the rest of the tree. In operation A1 is unselected, so func is untouched.
+# before the mean at the slow corner in capture, against 0.5 ns. This session reads the routed wires, so it measures
+# the port registers themselves and delays each mux's A1 until the middle of its port registers' spread meets the mean
+# clock arrival at all registers of clk, which is what sign-off measures port skew against (its at_mean_arrival). In
+# operation A1 is unselected, so func is untouched.
 
 # Pads that carry a clock, a reset or a mode, and no port data
 set test_clock_skipped_pads {u_pad_clk u_pad_samp_clk u_pad_spi_sclk u_pad_rst_n u_pad_pps u_pad_test_mode u_pad_scan_en}
@@ -211,25 +212,24 @@ proc balance_test_clocks {} {
   if {![llength $rest] || ![llength $groups]} {
     error "test clock balance: [llength $rest] port registers on the tree and [llength $groups] muxes with port registers"
   }
-  # The muxes' port registers outnumber the rest and set the mean, so the target is also kept within 0.35 ns of the
-  # latest port register on the tree that no delay of its own can move: one that a port reaches
   set outputs [output_registers]
-  set target [mean_latency $latencies $rest]
-  set latest [tcl::mathfunc::max {*}[lmap register $rest {
-    expr {$register in $outputs ? [continue] : [mean_latency $latencies [list $register]]}
-  }]]
-  puts [format "test clock balance: %d port registers, %d on the tree at a mean of %.3f ns, latest input register %.3f ns" \
-    [llength $ports] [llength $rest] $target $latest]
-  set target [expr {max($target, $latest - 0.35)}]
+  # Sign-off of 20aaf86 put the sample port registers 0.13 to 0.79 ns after that mean and msg_data's 0.47 to 0.60 ns
+  # after it, since the balance then aimed each mux's mean at the mean of the other port registers (5.2 ns against
+  # sign-off's 4.92 ns). A group's spread (0.66 ns for the sample registers, on three leaves) fits the 1 ns window only
+  # when its middle, not its mean, sits at the target.
+  puts [format "test clock balance: %d port registers, %d on the tree, mean clock arrival %.3f ns" [llength $ports] \
+    [llength $rest] [mean_clock_arrival clk slow]]
 
   # A delay chain's cells give less than their nominal step on short wires, so a second round takes up what is left
   foreach round {1 2} {
+    set target [mean_clock_arrival clk slow]
     foreach group $groups {
       lassign $group mux under
-      set mean [mean_latency $latencies $under]
-      set gap [expr {$target - $mean}]
-      puts [format "test clock balance: round %d, %s, %d port registers at a mean of %.3f ns" $round [$mux getName] \
-        [llength $under] $mean]
+      set values [lmap register $under {mean_latency $latencies [list $register]}]
+      set middle [expr {([tcl::mathfunc::min {*}$values] + [tcl::mathfunc::max {*}$values]) / 2}]
+      set gap [expr {$target - $middle}]
+      puts [format "test clock balance: round %d, %s, %d port registers from %.3f to %.3f ns, target %.3f ns" $round \
+        [$mux getName] [llength $under] [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] $target]
       if {$gap > $::balance_tolerance} {
         insert_delay [list [$mux findITerm A1]] $gap
         puts [format "test clock balance: %.3f ns in front of %s/A1" $gap [$mux getName]]
@@ -238,12 +238,19 @@ proc balance_test_clocks {} {
     set latencies [clk_latencies]
   }
 
+  # A port register on the tree that stands late behind a delay chain of the clock balance takes its clock from
+  # further up the chain. Sign-off of 20aaf86 put the sample buffer's read register rdata[31], the first flop of scan
+  # chain 0, 0.74 ns after the mean, behind six delay cells that give the memory's read data more time; its data input
+  # had 1.83 ns of setup slack at the slow corner in operation.
+  advance_late_registers $rest [mean_clock_arrival clk slow] 0.35
+  set latencies [clk_latencies]
+
   # An output register that still stands early gets a delay of its own. Its clock then comes later in operation too,
   # which its output budget allows: the message outputs have 19 ns of msg_clk's 34 ns, and irq and scan_out are bounded
   # from their register's clock pin. A register that an input also reaches is left alone, since a later clock costs
   # that input hold: at 9ce961e msg_valid's register, behind msg_ready, missed hold by 0.42 ns in capture. msg_ready
   # reaches it through the message unit's logic, which the trace at bfaf8fd did not follow, so it follows eight levels.
-  set target [mean_latency $latencies $ports]
+  set target [mean_clock_arrival clk slow]
   set inputs [input_registers 8]
   foreach register $outputs {
     if {$register in $inputs} {
@@ -257,7 +264,82 @@ proc balance_test_clocks {} {
   }
   set latencies [clk_latencies]
   set values [lmap register $ports {mean_latency $latencies [list $register]}]
-  puts [format "test clock balance: port registers from %.3f to %.3f ns, mean %.3f ns" \
-    [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] [mean_latency $latencies $ports]]
+  puts [format "test clock balance: port registers from %.3f to %.3f ns, mean clock arrival %.3f ns" \
+    [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] [mean_clock_arrival clk slow]]
   set_case_analysis 0 [get_ports test_mode]
+}
+
+# The slow-corner arrival of clk's rising edge at a pin, in ns, or an empty string where clk reaches it inverted
+proc clock_arrival_at {iterm} {
+  set name "[string map {\\ ""} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]"
+  set pin [get_pins -quiet $name]
+  if {[llength $pin] != 1} {
+    error "test clock balance: no timer pin for $name"
+  }
+  # The timer brings its arrivals up to date for a slack, not for a path iterator
+  sta::worst_slack_cmd max
+  set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+  if {![dict exists $arrivals clk slow]} {
+    return ""
+  }
+  return [expr {[dict get $arrivals clk slow] * 1e9}]
+}
+
+# The driver of a net, or an empty string
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+# Move registers that stand more than the limit after the target up the delay chain in front of their leaf
+# From the register the walk passes tree buffers to the last cell of a chain of the clock balance (clock_delay_*), and
+# then climbs the chain one cell at a time, until the input of a cell arrives within the limit less 0.1 ns, which
+# leaves room for the new wire. The register's clock pin joins that input's net.
+proc advance_late_registers {registers target limit} {
+  foreach register $registers {
+    set clock [$register findITerm CLK]
+    set latency [mean_latency [clk_latencies] [list $register]]
+    if {$latency <= $target + $limit} {
+      continue
+    }
+    set net [$clock getNet]
+    set chosen ""
+    for {set depth 0} {$depth < 40} {incr depth} {
+      set driver [net_driver $net]
+      if {$driver eq ""} {
+        break
+      }
+      set inst [$driver getInst]
+      set cell [[$inst getMaster] getName]
+      if {![string match sg13g2_buf* $cell] && ![string match sg13g2_dlygate* $cell]} {
+        break
+      }
+      set input [$inst findITerm A]
+      if {[string match clock_delay_* [$inst getName]]} {
+        set arrival [clock_arrival_at $input]
+        if {$arrival eq ""} {
+          break
+        }
+        set chosen [$input getNet]
+        if {$arrival <= $target + $limit - 0.1} {
+          break
+        }
+      } elseif {$chosen ne ""} {
+        break
+      }
+      set net [$input getNet]
+    }
+    if {$chosen eq ""} {
+      puts [format "test clock balance: %s at %.3f ns, with no delay chain in front of it" [$register getName] $latency]
+      continue
+    }
+    $clock disconnect
+    $clock connect $chosen
+    puts [format "test clock balance: %s moved from %.3f to %.3f ns, onto %s" [$register getName] $latency \
+      [mean_latency [clk_latencies] [list $register]] [$chosen getName]]
+  }
 }
