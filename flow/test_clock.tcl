@@ -220,6 +220,9 @@ proc balance_test_clocks {} {
   puts [format "test clock balance: %d port registers, %d on the tree, mean clock arrival %.3f ns" [llength $ports] \
     [llength $rest] [mean_clock_arrival clk slow]]
 
+  # The first repair balances the groups before it repeats the clock nets out to their far sinks, which at 1ee6e3d put
+  # the sample port registers' middle 0.23 ns after the target in the second repair, with a spread of 0.64 ns, and the
+  # latest 0.55 ns after the mean. A group whose middle stands late loses delay cells from in front of its mux instead.
   # A delay chain's cells give less than their nominal step on short wires, so a second round takes up what is left
   foreach round {1 2} {
     set target [mean_clock_arrival clk slow]
@@ -233,6 +236,9 @@ proc balance_test_clocks {} {
       if {$gap > $::balance_tolerance} {
         insert_delay [list [$mux findITerm A1]] $gap
         puts [format "test clock balance: %.3f ns in front of %s/A1" $gap [$mux getName]]
+      } elseif {$gap < -$::balance_tolerance} {
+        set removed [remove_delay [$mux findITerm A1] [expr {-$gap}]]
+        puts [format "test clock balance: %.3f ns taken from in front of %s/A1" $removed [$mux getName]]
       }
     }
     set latencies [clk_latencies]
@@ -342,4 +348,53 @@ proc advance_late_registers {registers target limit} {
     puts [format "test clock balance: %s moved from %.3f to %.3f ns, onto %s" [$register getName] $latency \
       [mean_latency [clk_latencies] [list $register]] [$chosen getName]]
   }
+}
+
+# Take delay cells of the clock balance out from in front of a pin, the nearest first, while the delay taken stays
+# within the given time and half the balance tolerance; returns the delay taken, in ns. A cell goes only while the pin
+# is the sole load of its output, antenna diodes aside.
+proc remove_delay {iterm delay} {
+  set removed 0.0
+  while 1 {
+    set net [$iterm getNet]
+    set driver [net_driver $net]
+    if {$driver eq ""} {
+      break
+    }
+    set inst [$driver getInst]
+    if {![string match clock_delay_* [$inst getName]]} {
+      break
+    }
+    set diodes {}
+    set others 0
+    foreach load [$net getITerms] {
+      if {[$load isOutputSignal] || [$load getId] == [$iterm getId]} {
+        continue
+      }
+      if {[[[$load getInst] getMaster] getName] eq "sg13g2_antennanp"} {
+        lappend diodes [$load getInst]
+      } else {
+        incr others
+      }
+    }
+    if {$others} {
+      break
+    }
+    set input [$inst findITerm A]
+    set after [clock_arrival_at $iterm]
+    set before [clock_arrival_at $input]
+    if {$after eq "" || $before eq "" || $removed + $after - $before > $delay + $::balance_tolerance / 2} {
+      break
+    }
+    set up [$input getNet]
+    $iterm disconnect
+    foreach diode $diodes {
+      odb::dbInst_destroy $diode
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    $iterm connect $up
+    set removed [expr {$removed + $after - $before}]
+  }
+  return $removed
 }
