@@ -20,9 +20,21 @@ set placed [placed_cells]
 remove_fillers
 global_route -start_incremental
 
+# Repair slew and capacitance (see flow/eco_electrical.tcl)
+# In the run of 46d1649 sign-off found a memory data input at 0.70 ns of slew against 0.60 ns and a logic output
+# driving 330 fF against 300 fF after the second repair's routing, both also in this stage's own report.
+source [file join [file dirname [info script]] electrical.tcl]
+unset_case_analysis [get_ports test_mode]
+set held [hold_diode_fanout_nets 8]
+repair_design -slew_margin 20 -cap_margin 20
+release_nets $held
+buffer_memory_pins 0.45 200 0.17 250
+
 # Repair setup, then hold in operation and with test_mode high (see flow/eco_electrical.tcl)
+# In the run of 46d1649 this repair left setup at 0.000 ns in the session's view at a margin of 0.03 ns, and sign-off
+# read -0.059 ns on the same endpoints (the sample buffer into detector lane 3), so the margin is 0.1 ns.
 set_case_analysis 0 [get_ports test_mode]
-repair_timing -setup -setup_margin 0.03 -repair_tns 100 -max_passes 10
+repair_timing -setup -setup_margin 0.1 -repair_tns 100 -max_passes 10
 repair_timing -hold -hold_margin 0.05 -max_buffer_percent 1
 set_case_analysis 1 [get_ports test_mode]
 repair_timing -hold -hold_margin 0.05 -max_buffer_percent 1

@@ -137,14 +137,15 @@ proc open_extracted {database reports} {
   set_false_path -hold -from [get_ports msg_ready]
   set_false_path -hold -to [get_clocks msg_clk_div]
 
-  # Leave the lockup latches' outputs out of hold repair
-  # A lockup latch opens half a period after its clock's edge, and its clock leads or trails the next flop's by far
-  # less (flow/lockup.tcl), so its output cannot break that flop's hold in shift or capture; in operation scan_en is
-  # low and the path is off. With scan_en free this session times it under the functional clocks too, where the
-  # message latch's divided clock takes the slow latency at the fast corner (see above), and at 20aaf86 the repairs
-  # had put 1.42 ns of hold delay cells behind scan_lockup_3_1372, which sign-off then found short of capture setup.
-  # Sign-off times these paths in every mode without this exception.
-  set_false_path -hold -through [get_pins scan_lockup_*/Q]
+  # Leave the message clock's lockup latches out of hold repair
+  # With scan_en free this session times a lockup latch's output into the next scan input under the functional
+  # clocks too, where a latch on the message clock takes msg_clk_div's slow latency at the fast corner (see above). At
+  # 20aaf86 the repairs had put 1.42 ns of hold delay cells behind scan_lockup_3_1372 for that, which sign-off then
+  # found short of capture setup; with test_mode high, where the latch is on clk, the path has half a period of hold.
+  # At 1ee6e3d and 46d1649 this exception took every lockup output, and sign-off found scan_lockup_0_2 0.45 ns short of
+  # hold into u_spi.transmit[14], which takes the inverted clock and so captures on the edge that opens the latch; it
+  # is now limited to the message clock. Sign-off times these paths without it.
+  set_false_path -hold -from [get_clocks msg_clk_div] -through [get_pins scan_lockup_*/Q]
 
   # Read the wires that flow/extract.tcl wrote in a session of its own
   read_spef -corner slow $reports/slow.spef

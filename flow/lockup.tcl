@@ -7,7 +7,10 @@
 # - scan_lockup_0_212, 0.36 ns short: its clock came 6.68 ns after the edge, behind the sample buffer's read delay
 #   chains, the next flop's 3.79 ns, and its output crossed about 430 um through a buffer and a repeater (0.83 ns);
 # - scan_lockup_3_1372, 0.22 ns short: its output passed two hold delay cells (1.42 ns) and two wire buffers on the
-#   way to the next flop, although a latch that opens half a period after the edge cannot break that flop's hold.
+#   way to the next flop, although a latch that opens half a period after the edge cannot break the hold of a flop
+#   that captures on the rising edge. The delay cells had been put in for the functional message clock (see
+#   flow/incremental.tcl). A next flop on the inverted clock captures on the edge that opens the latch; the repairs
+#   after this stage give such a path its hold buffers again (scan_lockup_0_2 into u_spi.transmit[14]).
 # Each latch whose output runs through buffers or delay cells, or spans more than the given distance, loses those
 # cells and moves beside the next flop, with its reset tie, so that the long wire lies on its data input, which has a
 # whole period. Where its clock still arrives more than the given lead after the next flop's, it takes its clock from
