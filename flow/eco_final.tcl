@@ -28,7 +28,7 @@ unset_case_analysis [get_ports test_mode]
 set held [hold_diode_fanout_nets 8]
 repair_design -slew_margin 20 -cap_margin 20
 release_nets $held
-buffer_memory_pins 0.45 200 0.17 250
+buffer_memory_pins 0.45 200 0.17 250 last_memory
 
 # Repair setup, then hold in operation and with test_mode high (see flow/eco_electrical.tcl)
 # In the run of 46d1649 this repair left setup at 0.000 ns in the session's view at a margin of 0.03 ns, and sign-off

@@ -94,8 +94,8 @@ proc buffer_slow_drivers {slew slack} {
 # whose loads span more than its distance, a drive-4 buffer beside the pin. The distances catch the nets that the
 # design repair has just made, which have no extracted wire yet: in a trial of the slew test alone, the repair's new
 # buffer 850 um from three BIST address pins left them at 0.91 ns. The pins lie on the memory's edge that faces the
-# logic, so the buffer goes just outside that edge.
-proc buffer_memory_pins {input_slew input_span output_slew output_span} {
+# logic, so the buffer goes just outside that edge. A later stage that runs it again names its buffers by another prefix.
+proc buffer_memory_pins {input_slew input_span output_slew output_span {prefix memory}} {
   set units [$::block getDbUnitsPerMicron]
   set inputs 0
   set outputs 0
@@ -122,7 +122,7 @@ proc buffer_memory_pins {input_slew input_span output_slew output_span} {
       if {[$iterm isOutputSignal]} {
         set box [$net getTermBBox]
         if {$slew > $output_slew || [$box dx] + [$box dy] > $output_span * $units} {
-          buffer_driver $iterm sg13g2_buf_4 memory_output_buffer_$outputs $location
+          buffer_driver $iterm sg13g2_buf_4 ${prefix}_output_buffer_$outputs $location
           incr outputs
         }
         continue
@@ -135,7 +135,7 @@ proc buffer_memory_pins {input_slew input_span output_slew output_span} {
         }
       }
       if {$slew > $input_slew || $distance > $input_span * $units} {
-        buffer_load $iterm sg13g2_buf_4 memory_input_buffer_$inputs $location
+        buffer_load $iterm sg13g2_buf_4 ${prefix}_input_buffer_$inputs $location
         incr inputs
       }
     }
