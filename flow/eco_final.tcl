@@ -20,15 +20,12 @@ set placed [placed_cells]
 remove_fillers
 global_route -start_incremental
 
-# Repair slew and capacitance (see flow/eco_electrical.tcl)
+# Slew and capacitance are left to the second repair
 # In the run of 46d1649 sign-off found a memory data input at 0.70 ns of slew against 0.60 ns and a logic output
-# driving 330 fF against 300 fF after the second repair's routing, both also in this stage's own report.
-source [file join [file dirname [info script]] electrical.tcl]
-unset_case_analysis [get_ports test_mode]
-set held [hold_diode_fanout_nets 8]
-repair_design -slew_margin 20 -cap_margin 20
-release_nets $held
-buffer_memory_pins 0.45 200 0.17 250 last_memory
+# driving 330 fF against 300 fF after the second repair's routing, both also in this stage's own report. A trial of
+# this stage with the second repair's design repair and memory pin buffering in front of its timing repair, on that
+# run's database, ended its setup repair at -8.65 ns (u_spi.bit_count's reset pin) with 212 hold misses, so this stage
+# stays with timing repair; the cause was not read.
 
 # Repair setup, then hold in operation and with test_mode high (see flow/eco_electrical.tcl)
 # In the run of 46d1649 this repair left setup at 0.000 ns in the session's view at a margin of 0.03 ns, and sign-off
