@@ -29,9 +29,12 @@ global_route -start_incremental
 
 # Repair setup, then hold in operation and with test_mode high (see flow/eco_electrical.tcl)
 # In the run of 46d1649 this repair left setup at 0.000 ns in the session's view at a margin of 0.03 ns, and sign-off
-# read -0.059 ns on the same endpoints (the sample buffer into detector lane 3), so the margin is 0.1 ns.
+# read -0.059 ns on the same endpoints (the sample buffer into detector lane 3), so the margin is 0.1 ns. At that
+# margin, in the run of 968cffb, the repair stopped with RSZ-0074 (no tree from the global routes for a mixer net)
+# while it tried to buffer, after every buffering of the mixer's outputs had failed (RSZ-0075) as in the run of
+# 46d1649, where sizing and pin swaps alone met the 0.03 ns margin. It sizes and swaps pins only.
 set_case_analysis 0 [get_ports test_mode]
-repair_timing -setup -setup_margin 0.1 -repair_tns 100 -max_passes 10
+repair_timing -setup -setup_margin 0.1 -repair_tns 100 -max_passes 10 -skip_buffering -skip_gate_cloning
 repair_timing -hold -hold_margin 0.05 -max_buffer_percent 1
 set_case_analysis 1 [get_ports test_mode]
 repair_timing -hold -hold_margin 0.05 -max_buffer_percent 1
