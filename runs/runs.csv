@@ -15,3 +15,5 @@ fourth full pass,9ce961e,GDS and full sign-off,-0.180,-0.80,-0.0002 slow / -0.04
 fifth full pass,ef00c58,GDS and full sign-off,-0.529,-2.89,+0.045 slow / -0.022 fast,0,0,4104999,38310,fifth_full_pass.rst
 second repair trial 4,20aaf86,second repair stage (partial sign-off),-0.060,-0.11,+0.020,0,,4104999,38310,fifth_full_pass.rst
 run of 20aaf86,20aaf86,GDS and partial sign-off (no DRC or LVS),-0.023,-0.05,-0.056 fast,0,,4104999,38310,fifth_full_pass.rst
+run of 46d1649,46d1649,GDS and partial sign-off (slack clocks electrical),-0.059,-0.14,-0.446 slow in shift and capture (1 endpoint),0,,4104999,38310,sixth_full_pass.rst
+sixth full pass,a186e8a,GDS and full sign-off,-0.022,-0.02,+0.043 (met in every mode and corner),0,0,4104999,38310,sixth_full_pass.rst

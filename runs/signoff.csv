@@ -5,16 +5,17 @@ dongola,bench_idle_end_ns,1.83059e+06
 dongola,bench_idle_start_ns,1.68059e+06
 dongola,bench_partial_end_ns,2.69281e+06
 dongola,bench_partial_start_ns,1.54708e+06
-dongola,cell_area_um2,950056
+dongola,cell_area_um2,973001
 dongola,core_area_um2,4.105e+06
 dongola,die_area_um2,7.48964e+06
-dongola,excepted_endpoints,27497
-dongola,exceptions,19
-dongola,hold_slack_ns,-0.357035
+dongola,excepted_endpoints,27587
+dongola,exceptions,21
+dongola,hold_slack_ns,0.043143
 dongola,max_delays_ns,25.53
+dongola,multicycles,3
 dongola,period_ns,8.51
-dongola,power_mw,36.8166
-dongola,setup_slack_ns,-1.24557
+dongola,power_mw,36.9105
+dongola,setup_slack_ns,-0.022287
 dongola,synth_cells,38310
-dongola,timed_endpoints,86428
-dongola,wire_length_um,3.99916e+06
+dongola,timed_endpoints,86458
+dongola,wire_length_um,4.03702e+06
