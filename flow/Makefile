@@ -92,7 +92,8 @@ $(ELECTRICAL): $(REPAIRED) flow/extract.tcl flow/eco_electrical.tcl flow/increme
 	EXTRACT_DB=$(REPAIRED) EXTRACT_DIR=$(@D) $(PINNED_OPENROAD) -log $(@D)/extract.log flow/extract.tcl
 	$(PINNED_OPENROAD) -log $(@D)/eco.log flow/eco_electrical.tcl
 
-$(LAST_REPAIR): $(ELECTRICAL) flow/extract.tcl flow/eco_final.tcl flow/incremental.tcl flow/report.tcl $(SDC_FILE)
+$(LAST_REPAIR): $(ELECTRICAL) flow/extract.tcl flow/eco_final.tcl flow/incremental.tcl flow/report.tcl flow/electrical.tcl \
+  $(SDC_FILE)
 	mkdir -p $(@D)
 	EXTRACT_DB=$(ELECTRICAL) EXTRACT_DIR=$(@D) $(PINNED_OPENROAD) -log $(@D)/extract.log flow/extract.tcl
 	$(PINNED_OPENROAD) -log $(@D)/eco.log flow/eco_final.tcl

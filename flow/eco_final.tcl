@@ -16,6 +16,68 @@ report_corners $reports electrical
 set before [net_pins]
 set placed [placed_cells]
 
+# Clock the detector's sample register earlier
+# Sign-off of a186e8a found the paths from the sample register through the mixer's XOR chain into lane 3 0.022 ns
+# short of setup at the slow corner. The mixer's XOR cells come in one size and the resizer's buffering of its outputs
+# fails (RSZ-0075), but the clock balance left a chain of delay buffers between the register's own clock gate and its
+# 24 flops, whose inputs had 2.1 ns of setup and 0.10 ns of hold to spare. The last buffer of that chain comes out. On
+# that pass's final database with sign-off's wires this gave the mixer paths +0.108 ns and left fast-corner hold at
+# +0.035 ns, which the hold repair below takes up.
+set gate [$block findInst u_core.u_sample_buffer.u_hold_gate.u_cell]
+if {$gate eq "NULL"} {
+  error "eco: no clock gate for the sample register"
+}
+set net [[$gate findITerm GCLK] getNet]
+set last ""
+while {1} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal] && [[[$iterm getInst] getMaster] getName] ne "sg13g2_antennanp"} {
+      lappend loads [$iterm getInst]
+    }
+  }
+  if {[llength $loads] != 1 || ![string match clock_delay_* [[lindex $loads 0] getName]]} {
+    break
+  }
+  set last [lindex $loads 0]
+  set net [[$last findITerm X] getNet]
+}
+if {$last eq ""} {
+  error "eco: no delay buffer behind the sample register's clock gate"
+}
+puts "eco: [$last getName] taken out of the sample register's clock"
+remove_buffers [$last getName]
+
+# Strengthen weak buffers in front of memory inputs
+# Sign-off of a186e8a found u_survivor3's A_BIST_MEN at 0.625 ns of slew against 0.595 ns, behind a drive-1 buffer
+# 380 um away, and 11 more memory inputs above 0.45 ns behind drive-1 buffers. Such buffers become drive-4; on that
+# pass's database this brought every one of those pins under 0.2 ns, with at least 0.6 ns of hold left.
+source [file join [file dirname [info script]] electrical.tcl]
+set weak {}
+foreach inst [$block getInsts] {
+  if {![string match RM_IHPSG13_* [[$inst getMaster] getName]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL" || [[$iterm getNet] isSpecial]
+        || [[$iterm getMTerm] getName] in $electrical_clock_pins} {
+      continue
+    }
+    if {[get_property [timer_pin $iterm] slew_max] <= 0.45} {
+      continue
+    }
+    foreach driver [[$iterm getNet] getITerms] {
+      if {[$driver isOutputSignal] && [[[$driver getInst] getMaster] getName] in {sg13g2_buf_1 sg13g2_buf_2}} {
+        lappend weak [[$driver getInst] getName]
+      }
+    }
+  }
+}
+foreach name [lsort -unique $weak] {
+  replace_cell $name sg13g2_buf_4
+}
+puts "eco: [llength [lsort -unique $weak]] buffers in front of slow memory inputs made drive-4"
+
 # Open the routing for changes
 remove_fillers
 global_route -start_incremental
