@@ -4,49 +4,49 @@ Dongola is an Argos-3 high-data-rate burst demodulator and Viterbi decoder chip 
 
 <img src="runs/routed.png" width="360" alt="Routed chip: pad ring, six macro rows, the keep-out square in the north-east corner">
 
-The routed chip of *Sixth full pass* (flow files of commit a186e8a). From the bottom: the sample buffer row, the bin banks, the channel state and path metrics, and the survivor rows, with the logic between them. The red square in the north-east corner is the keep-out for the analog group.
+The routed chip of *Seventh full pass* (flow files of commit 057849f, sign-off at 61bf8bc). From the bottom: the sample buffer row, the bin banks, the channel state and path metrics, and the survivor rows, with the logic between them. The red square in the north-east corner is the keep-out for the analog group.
 
 ## Targets and results
 
-Each figure names the run that gave it. The full sign-off figures come from *Sixth full pass* in `runs/`: the three repair stages and the finish on the files of commit a186e8a (synthesis to detailed routing taken unchanged from the fifth pass), and `signoff run` with the same files. **The chip is not signed off:** the sixth pass ends SIGNOFF FAIL (25 checks pass). One setup endpoint 0.022 ns short at the slow corner is open under its pending row; one memory pin 0.03 ns over its slew limit failed `electrical`, which no pending row named then; and `clocks`, which passes every item, failed only on the pending row that still named the capture port skew that this pass closed. With `signoff/pending` brought up to date, `signoff run --only slack,clocks,electrical` on the same database gives `clocks` PASS (32 of 32) and `slack` and `electrical` OPEN.
+Each figure names the run that gave it. The full sign-off figures come from *Seventh full pass* in `runs/`: the last repair stage and the finish on the files of commit 057849f (synthesis to the second repair taken unchanged from the sixth pass), and `signoff run` with the files of commit 61bf8bc. **The seventh pass ends SIGNOFF PASS**: 28 checks pass, and lock, frozen, rebuilt, levels, faults and record had nothing to judge. A rebuild from synthesis in a clean clone of 61bf8bc gave the same databases byte for byte and the same GDS apart from its date fields. Slack at the slow corner is thin: the worst register path meets by 0.005 ns.
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
-| function | every bench run passes | 8 of 8 runs pass | *Sixth full pass* |
-| sustained workload | 32 channels tracked, frame within 300 cycles | 32 channels, 263 cycles | bench run `workload`, *Sixth full pass* |
-| BIST | passes on all 14 macros in final-netlist simulation | gate-level simulation passes, 16 of 16 items | *Sixth full pass* |
-| coverage | 90% of lines and branches | 99.3% lines, 98.9% branches | *Sixth full pass*; also in CI |
-| mutants | 85% of 30, 70% of 20 in control logic | 86.7%, 95.0% in control logic; the same 5 survivors as before, listed below | *Sixth full pass*; also in CI |
-| core clock, setup | no negative slack in any mode | -0.022 ns at the slow corner in `func`, `bist` and `capture` (1 endpoint, the sample buffer through the detector mixer into lane 3); met in `shift` | *Sixth full pass* |
-| core clock, hold | no negative slack | met in every mode and corner (worst +0.043 ns) | *Sixth full pass* |
-| reset recovery and removal | no negative slack | met in every mode | *Sixth full pass* |
-| ports | sample 13 ns, message 15 ns, SPI 40 ns | met in every mode, capture outputs with the two-cycle strobe of 67009a5 | *Sixth full pass* |
-| electrical | Liberty's slew and capacitance limits | 1 memory pin over its slew limit at the slow corner (`u_survivor3` `A_BIST_MEN`, 0.625 ns against 0.595 ns); no capacitance or fanout miss | *Sixth full pass* |
-| clock tree | 150 ps slew at typical, port skew | no pin over 150 ps (worst 126 ps); port skew met in every mode, 0.447 ns against 0.5 ns in `capture` | *Sixth full pass* |
-| crossings | every crossing through a known scheme | passes, 14 of 14 | *Sixth full pass* |
+| function | every bench run passes | 8 of 8 runs pass | *Seventh full pass* |
+| sustained workload | 32 channels tracked, frame within 300 cycles | 32 channels, 263 cycles | bench run `workload`, *Seventh full pass* |
+| BIST | passes on all 14 macros in final-netlist simulation | gate-level simulation passes, 16 of 16 items | *Seventh full pass* |
+| coverage | 90% of lines and branches | 99.3% lines, 98.9% branches | *Seventh full pass*; also in CI |
+| mutants | 85% of 30, 70% of 20 in control logic | 86.7%, 95.0% in control logic; the same 5 survivors as before, listed below | *Seventh full pass*; also in CI |
+| core clock, setup | no negative slack in any mode | met in every mode and corner; worst register path +0.005 ns at the slow corner (channel manager), the detector mixer into lane 3 at +0.033 ns; lockup latches at 0 ns with time borrowing | *Seventh full pass* |
+| core clock, hold | no negative slack | met in every mode and corner (worst +0.044 ns) | *Seventh full pass* |
+| reset recovery and removal | no negative slack | met in every mode | *Seventh full pass* |
+| ports | sample 13 ns, message 15 ns, SPI 40 ns | met in every mode, capture outputs with the two-cycle strobe of 67009a5 | *Seventh full pass* |
+| electrical | Liberty's slew and capacitance limits | no pin over its slew, capacitance or fanout limit in any mode or corner | *Seventh full pass* |
+| clock tree | 150 ps slew at typical, port skew | no pin over 150 ps (worst 129 ps); port skew met in every mode, 0.448 ns against 0.5 ns in `capture` | *Seventh full pass* |
+| crossings | every crossing through a known scheme | passes, 14 of 14 | *Seventh full pass* |
 | size | about 31,000 cells with scan | 38,310 cells, four lanes | sign-off's count of the synthesis of 26d8883, unchanged since |
-| floorplan | 53% starting utilization, square core | 2,026 um core; 60% after routing; die 2,737 um | *Sixth full pass* |
-| constraints | every mode constrained, every exception with its reason | `sdc` 40 of 40, `constrained` and `exceptions` pass | *Sixth full pass* |
-| equivalence, LVS | clean | equivalence 6 of 6; LVS passes, 26 of 26 | *Sixth full pass* |
-| routing, antenna | no overflow, no violation | overflow 0, router 0, no open net, antenna passes | *Sixth full pass* |
-| static IR drop | under 1.6% at full-load power | VDD 6.44 mV (0.54%), VSS 5.81 mV (0.48%); passes (`ir`, 2 of 2) | *Sixth full pass* |
-| DRC | clean | passes (`drc`, 3 of 3, 0 violations); 898 Pad.fR markers where a bond pad meets its I/O cell lie inside the pad cells and are not counted | *Sixth full pass* |
-| scan | four chains balanced within one flop | 1,641, 1,641, 1,640 and 1,640 flops; every bit shifts through | `scan_shift.py`, *Sixth full pass* |
-| clock gating | at least 90% of flops behind a gate, in levels | 98.5%, three levels | `clock_gating.py`, *Sixth full pass* |
-| reset | no control output unknown after reset | none unknown in 2,601 cycles | `reset_xcheck.py`, *Sixth full pass* |
-| power | core power: idle under 15%, partial load under 30% of full load | full 33.23 mW, partial 4.41 mW (13.3%), idle 3.71 mW (11.2%) | `power_ratios.py`, *Sixth full pass* |
+| floorplan | 53% starting utilization, square core | 2,026 um core; 60% after routing; die 2,737 um | *Seventh full pass* |
+| constraints | every mode constrained, every exception with its reason | `sdc` 40 of 40, `constrained` and `exceptions` pass | *Seventh full pass* |
+| equivalence, LVS | clean | equivalence 6 of 6; LVS passes, 26 of 26 | *Seventh full pass* |
+| routing, antenna | no overflow, no violation | overflow 0, router 0, no open net, antenna passes | *Seventh full pass* |
+| static IR drop | under 1.6% at full-load power | VDD 6.45 mV (0.54%), VSS 5.81 mV (0.48%); passes (`ir`, 2 of 2) | *Seventh full pass* |
+| DRC | clean | passes (`drc`, 3 of 3, 0 violations); 898 Pad.fR markers where a bond pad meets its I/O cell lie inside the pad cells and are not counted | *Seventh full pass* |
+| scan | four chains balanced within one flop | 1,641, 1,641, 1,640 and 1,640 flops; every bit shifts through | `scan_shift.py`, *Seventh full pass* |
+| clock gating | at least 90% of flops behind a gate, in levels | 98.5%, three levels | `clock_gating.py`, *Seventh full pass* |
+| reset | no control output unknown after reset | none unknown in 2,601 cycles | `reset_xcheck.py`, *Seventh full pass* |
+| power | core power: idle under 15%, partial load under 30% of full load | full 33.24 mW, partial 4.41 mW (13.3%), idle 3.71 mW (11.2%); 36.91 mW with the pads | `power_ratios.py` and sign-off's `power`, *Seventh full pass* |
 
 ## What is closed and what is open
 
-Closed: the specification and interface, the review table, the bit-exact reference model, the full RTL at four lanes, the testbench with coverage and mutants in CI, the unit testbenches, constraints for all four modes, and the flow from synthesis to a GDS with pad ring, seal ring and fill. The whole sign-off and the project's own scripts have run six times on the full chip (*First full pass* at 685ef22 to *Fifth full pass* at ef00c58, and *Sixth full pass* at a186e8a). In the sixth pass hold, recovery, every port budget, the clock tree with port skew in every mode, DRC, LVS, routing, parasitics, crossings, gate-level simulation with BIST, equivalence, antenna, IR drop and power pass, with the scan, reset, gating and floorplan scripts on the final database.
+Closed: the specification and interface, the review table, the bit-exact reference model, the full RTL at four lanes, the testbench with coverage and mutants in CI, the unit testbenches, constraints for all four modes, and the flow from synthesis to a GDS with pad ring, seal ring and fill. The whole sign-off and the project's own scripts have run seven times on the full chip (*First full pass* at 685ef22 to *Sixth full pass* at a186e8a, and *Seventh full pass* at 61bf8bc). The seventh ends SIGNOFF PASS, with the scan, reset, gating, power and floorplan scripts passing on its final database.
 
-Open, each with its figure in `signoff/pending` where sign-off judges it:
+Open (the cell count and the bench time also stand in `signoff/pending` as rows of the project's own, which sign-off does not judge):
 
-- Setup: -0.022 ns at the slow corner in `func`, `bist` and `capture` on one endpoint, from the sample buffer through the detector mixer's chain of ten XOR and XNOR cells and its carry chain into lane 3's `cosine_term_i[19]`. The resizer's buffering of the mixer's outputs fails (RSZ-0075), and the last repair's sizing and pin swaps left -0.042 ns in its own view.
-- Electrical: one memory pin over its slew limit at the slow corner, `u_survivor3` `A_BIST_MEN` at 0.625 ns against 0.595 ns, in every mode. A trial that ran the design repair and memory pin buffering again in the last repair stage ended its setup repair at -8.65 ns, so that stage repairs timing only.
 - The chip has 38,310 cells, 24% over the planned 31,000. The locked size ceiling of 62,000 cells is twice the planned figure, so the sign-off size check cannot see this.
-- The same five mutants survived in the second to sixth passes, and none can be caught from the ports by a bench of reasonable length: two saturating counters that need 65,535 drops or 524,287 frames without a PPS edge, a BIST collar range check that only a faulty memory shows, a synchronizer entry whose lost reset every assignment overwrites before use, and a multiplier step count whose mutant looks equivalent from reading the RTL (the multiplier is 0 whenever that count is), which the sign-off prover did not settle.
-- The eight bench runs take 75 to 131 s together (127 s in the sixth pass, while other runs shared the machine), against an aim of 40 s. The chip simulates at about 45,000 core cycles a second.
+- The same five mutants survived in the second to seventh passes, and none can be caught from the ports by a bench of reasonable length: two saturating counters that need 65,535 drops or 524,287 frames without a PPS edge, a BIST collar range check that only a faulty memory shows, a synchronizer entry whose lost reset every assignment overwrites before use, and a multiplier step count whose mutant looks equivalent from reading the RTL (the multiplier is 0 whenever that count is), which the sign-off prover did not settle.
+- The eight bench runs take 75 to 131 s together (117 s in the seventh pass, while other runs shared the machine), against an aim of 40 s. The chip simulates at about 31,000 core cycles a second; perf on the review run put about 70% of the time in the simulator's trigger evaluation and active region, where the gated clocks are evaluated.
+- Slack at the slow corner is thin (+0.005 ns on the worst register path in the seventh pass), so a change in front of routing can open setup again.
+- `signoff run --release` has not been run, nor the stricter copy of the kit's antenna deck for nets into the memories that `signoff help closing` describes.
 - `flow/electrical.tcl` repeats six lines between its two buffer insertion procedures, and `flow/lockup.tcl` and `flow/test_clock.tcl` share a 13-line walk up a clock branch (both found by `duplicates`); they are left as they ran.
 
 ## Using the repository
@@ -71,7 +71,7 @@ Open, each with its figure in `signoff/pending` where sign-off judges it:
 - `doc/specification.rst`: how the chip works, with the numeric formats that the model reproduces bit for bit.
 - `doc/interface.rst`: pins, SPI frames, registers, the message format, resets, and the outcome wherever requests meet.
 - `doc/design_review.rst`: the review findings, their fixes and the tests or runs that cover them.
-- `runs/`: the run table (`runs.csv`), a record of each run that decided something, and `signoff.csv`, the figures that `signoff run --record` wrote in *Sixth full pass*.
+- `runs/`: the run table (`runs.csv`), a record of each run that decided something, and `signoff.csv`, the figures that `signoff run --record` wrote in *Seventh full pass*.
 
 ## Tools
 
