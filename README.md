@@ -8,7 +8,7 @@ The routed chip of *Seventh full pass* (flow files of commit 057849f, sign-off a
 
 ## Targets and results
 
-Each figure names the run that gave it. The full sign-off figures come from *Seventh full pass* in `runs/`: the last repair stage and the finish on the files of commit 057849f (synthesis to the second repair taken unchanged from the sixth pass), and `signoff run` with the files of commit 61bf8bc. **The seventh pass ends SIGNOFF PASS**: 28 checks pass, and lock, frozen, rebuilt, levels, faults and record had nothing to judge. A rebuild from synthesis in a clean clone of 61bf8bc gave the same databases byte for byte and the same GDS apart from its date fields. Slack at the slow corner is thin: the worst register path meets by 0.005 ns.
+Each figure names the run that gave it. The full sign-off figures come from *Seventh full pass* in `runs/`: the last repair stage and the finish on the files of commit 057849f (synthesis to the second repair taken unchanged from the sixth pass), and `signoff run` with the files of commit 61bf8bc. **The seventh pass ends SIGNOFF PASS**: 28 checks pass, and lock, frozen, rebuilt, levels, faults and record had nothing to judge. A rebuild from synthesis in a clean clone of 61bf8bc on the same machine gave the same databases byte for byte and the same GDS apart from its date fields. **On a new machine the rebuild does not repeat**: *Eighth full pass* (`make signoff` at a43429b from a clean clone) misses setup by 0.037 ns at one endpoint, the lane 3 mixer path that the seventh pass met by 0.033 ns, so `signoff/pending` lists `dongola:slack` again. Its DRC, LVS and own scripts had not finished when it was recorded.
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
@@ -18,6 +18,7 @@ Each figure names the run that gave it. The full sign-off figures come from *Sev
 | coverage | 90% of lines and branches | 99.3% lines, 98.9% branches | *Seventh full pass*; also in CI |
 | mutants | 85% of 30, 70% of 20 in control logic | 86.7%, 95.0% in control logic; the same 5 survivors as before, listed below | *Seventh full pass*; also in CI |
 | core clock, setup | no negative slack in any mode | met in every mode and corner; worst register path +0.005 ns at the slow corner (channel manager), the detector mixer into lane 3 at +0.033 ns; lockup latches at 0 ns with time borrowing | *Seventh full pass* |
+| core clock, setup, clean rebuild | no negative slack in any mode | -0.037 ns at one endpoint (the detector mixer into lane 3) in `func`, `bist` and `capture` at the slow corner; the other 75 slack items pass | *Eighth full pass* at a43429b |
 | core clock, hold | no negative slack | met in every mode and corner (worst +0.044 ns) | *Seventh full pass* |
 | reset recovery and removal | no negative slack | met in every mode | *Seventh full pass* |
 | ports | sample 13 ns, message 15 ns, SPI 40 ns | met in every mode, capture outputs with the two-cycle strobe of 67009a5 | *Seventh full pass* |
@@ -38,14 +39,15 @@ Each figure names the run that gave it. The full sign-off figures come from *Sev
 
 ## What is closed and what is open
 
-Closed: the specification and interface, the review table, the bit-exact reference model, the full RTL at four lanes, the testbench with coverage and mutants in CI, the unit testbenches, constraints for all four modes, and the flow from synthesis to a GDS with pad ring, seal ring and fill. The whole sign-off and the project's own scripts have run seven times on the full chip (*First full pass* at 685ef22 to *Sixth full pass* at a186e8a, and *Seventh full pass* at 61bf8bc). The seventh ends SIGNOFF PASS, with the scan, reset, gating, power and floorplan scripts passing on its final database.
+Closed: the specification and interface, the review table, the bit-exact reference model, the full RTL at four lanes, the testbench with coverage and mutants in CI, the unit testbenches, constraints for all four modes, and the flow from synthesis to a GDS with pad ring, seal ring and fill. The whole sign-off and the project's own scripts have run seven times on the full chip (*First full pass* at 685ef22 to *Sixth full pass* at a186e8a, and *Seventh full pass* at 61bf8bc). The seventh ends SIGNOFF PASS, with the scan, reset, gating, power and floorplan scripts passing on its final database. The eighth, a clean rebuild at a43429b on a new machine, fails setup at one endpoint, so sign-off is open again.
 
 Open (the cell count and the bench time also stand in `signoff/pending` as rows of the project's own, which sign-off does not judge):
 
 - The chip has 38,310 cells, 24% over the planned 31,000. The locked size ceiling of 62,000 cells is twice the planned figure, so the sign-off size check cannot see this.
 - The same five mutants survived in the second to seventh passes, and none can be caught from the ports by a bench of reasonable length: two saturating counters that need 65,535 drops or 524,287 frames without a PPS edge, a BIST collar range check that only a faulty memory shows, a synchronizer entry whose lost reset every assignment overwrites before use, and a multiplier step count whose mutant looks equivalent from reading the RTL (the multiplier is 0 whenever that count is), which the sign-off prover did not settle.
-- The eight bench runs take 75 to 131 s together (117 s in the seventh pass, while other runs shared the machine), against an aim of 40 s. The chip simulates at about 31,000 core cycles a second; perf on the review run put about 70% of the time in the simulator's trigger evaluation and active region, where the gated clocks are evaluated.
-- Slack at the slow corner is thin (+0.005 ns on the worst register path in the seventh pass), so a change in front of routing can open setup again.
+- The eight bench runs take 75 to 131 s together (98 s at a43429b), against an aim of 40 s. They simulate 33.7 ms, and the design alone, held idle in a probe top built with sign-off's own Verilator command, takes 1.71 s a simulated millisecond, so the floor is about 58 s even with no bench cost. perf puts about 2% of the time in the bench's own scheduling. Only shorter cases can gain, and the cuts found so far (about 2 ms) are not made yet (*Eighth full pass*).
+- Setup at the slow corner is not met on a clean rebuild on the current machine: -0.037 ns at one endpoint in *Eighth full pass* (a43429b), where the seventh pass's databases met it by 0.033 ns. The flow repeats byte for byte on one machine but not across machines, so the seventh pass's SIGNOFF PASS holds for its own databases only. The rest of that sign-off (DRC, LVS, the remaining checks) and the own scripts had not finished when the run was recorded.
+- The mixer path has no margin. A fix at its cause (the detector sample register's clock, or the mixer's XOR chain) has not been made.
 - `signoff run --release` has not been run, nor the stricter copy of the kit's antenna deck for nets into the memories that `signoff help closing` describes.
 - `flow/electrical.tcl` repeats six lines between its two buffer insertion procedures, and `flow/lockup.tcl` and `flow/test_clock.tcl` share a 13-line walk up a clock branch (both found by `duplicates`); they are left as they ran.
 
