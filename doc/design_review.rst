@@ -103,7 +103,7 @@ Bench runs are named as in ``design.json``. A run marked *later* belongs to a fl
      - Bins are four times finer than a dwell's resolution, so a strong burst's sidelobe six bins away passes the threshold, is found first, and takes the channel while the real peak is dropped as its duplicate.
      - serious
      - All candidates of a dump are collected first. Of candidates within K bins only the strongest is kept, and channels that are assigned but not yet active count in the duplicate test.
-     - Model check ``tests/model/review_cases.py``: a strong burst in the last quarter of a dwell, three of whose sidelobes pass the threshold, takes exactly one channel at its own bin, and a model without the ranking fails the check. Bench run ``workload``: strong bursts, each with one channel.
+     - Model check ``tests/model/review_cases.py``: a strong burst in the last quarter of a dwell, three of whose sidelobes pass the threshold, takes exactly one channel at its own bin, and a model without the ranking fails the check. Bench run ``workload``: strong bursts, each with one channel. Channel manager unit bench: a channel that has ended but whose trailer waits blocks a burst three bins away until it is released, which fails on a duplicate test that takes active channels only.
    * - 19
      - The channel manager frees a channel only when its trailer is queued, and a full FIFO dropped the trailer, so the channel stayed busy until reset.
      - serious

@@ -179,6 +179,20 @@ def build(seed):
     words2[900] = (8000, 100)
     s.dwell(words2)
 
+    # An ended channel whose trailer waits still blocks its bin, until it is released
+    words = s.noise(150)
+    s.add_tone(words, 470, 12000, sidelobes=False)
+    bins, drops = s.dwell(words)
+    assert bins == [470], bins
+    channel = s.assignments[-1].channel
+    s.dwell(s.noise(150), events=[(60, "end", channel)])
+    words = s.noise(150)
+    s.add_tone(words, 473, 12000, sidelobes=False)
+    bins, drops = s.dwell(words, events=[(60, "release", channel)])
+    assert bins == [] and not s.model.busy[channel], bins
+    bins, drops = s.dwell(words)
+    assert bins == [473], bins
+
     # Overflow of lane 1 and equal peaks near each other
     words = s.noise(150)
     for k in range(7):
