@@ -19,3 +19,5 @@ run of 46d1649,46d1649,GDS and partial sign-off (slack clocks electrical),-0.059
 sixth full pass,a186e8a,GDS and full sign-off,-0.022,-0.02,+0.043 (met in every mode and corner),0,0,4104999,38310,sixth_full_pass.rst
 seventh full pass,61bf8bc,GDS and full sign-off (SIGNOFF PASS),0.000 (latch borrowing; registers +0.005),0.00,+0.044 (met in every mode and corner),0,0,4104999,38310,seventh_full_pass.rst
 eighth full pass (clean rebuild),a43429b,GDS and sign-off (slack fails; DRC and LVS not finished),-0.037,-0.04,met (slack check),0,,4104999,38310,eighth_full_pass.rst
+ninth full pass (clean rebuild),7c01249,GDS and full sign-off (SIGNOFF OPEN: slack),-0.037,-0.04,+0.041 (met in every mode and corner),0,0,4104999,38310,ninth_full_pass.rst
+ninth full pass,a27bbb5,GDS and full sign-off (SIGNOFF PASS),0.000 (latch borrowing; registers +0.128),0.00,+0.047 (met in every mode and corner),0,0,4104999,38310,ninth_full_pass.rst
