@@ -135,12 +135,22 @@ The project's own scripts passed on the final database of both builds:
      - PASS
      - PASS
 
+``signoff run signoff/dongola.toml --release`` then ran on the same databases at commit 7f8639e, whose flow files are those of a27bbb5, and also ended SIGNOFF PASS::
+
+    PASS  record       22 of 22 items passed, 0 s
+    SIGNOFF PASS dongola: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+
 Layout picture of the routed chip at a27bbb5:
 
 .. image:: ninth_pass_routed.png
    :width: 480
 
+Other runs
+----------
+
+The stricter copy of the kit's antenna deck that ``signoff help closing`` describes ran on the GDS of a27bbb5 (34 minutes). It flags one net, at a gate of ``u_core.u_detector.u_lane0.u_bins.u_collar.rdata[2]``, with a cumulative metal ratio of 200.2 against 200 (rule Ant.b, Metal3 to TopMetal2), within the 220 that the help text lets stand. The 7c01249 rebuild's sign-off ran at low priority beside this one and ended SIGNOFF OPEN, with 27 checks passed and only slack open under its pending row.
+
 Not run
 -------
 
-``signoff run --release`` was not run. The stricter copy of the kit's antenna deck that ``signoff help closing`` describes ran on the GDS of a27bbb5 (34 minutes). It flags one net, at a gate of ``u_core.u_detector.u_lane0.u_bins.u_collar.rdata[2]``, with a cumulative metal ratio of 200.2 against 200 (rule Ant.b, Metal3 to TopMetal2), within the 220 that the help text lets stand. The 7c01249 rebuild's sign-off ran at low priority beside this one and ended SIGNOFF OPEN, with 27 checks passed and only slack open under its pending row.
+No rebuild on another machine was tried, so whether the new margin covers the difference between machines is not known.

@@ -41,7 +41,7 @@ Each figure names the run that gave it. The full sign-off figures come from *Nin
 
 Figures in this section and the table above come from commit a27bbb5 unless a run names another.
 
-Closed: the specification and interface, the review table with both reviews (the six cases of the second review were each put into a flawed copy of the design and caught by their tests, one variant only after a new channel manager unit case, *Second review: cases shown on flawed copies of the design*), the bit-exact reference model, the full RTL at four lanes, the testbench with coverage and mutants in CI, the unit testbenches, constraints for all four modes, and the flow from synthesis to a GDS with pad ring, seal ring and fill. The sign-off and the project's own scripts have run on the full chip in nine passes (the eighth did not finish). *Seventh full pass* (61bf8bc, previous machine) and *Ninth full pass* (a27bbb5, current machine) end SIGNOFF PASS, with the scan, reset, gating, power and floorplan scripts passing on their final databases. The setup miss that a clean rebuild showed in *Eighth full pass* is fixed in the last repair stage, and its row has left `signoff/pending`.
+Closed: the specification and interface, the review table with both reviews (the six cases of the second review were each put into a flawed copy of the design and caught by their tests, one variant only after a new channel manager unit case, *Second review: cases shown on flawed copies of the design*), the bit-exact reference model, the full RTL at four lanes, the testbench with coverage and mutants in CI, the unit testbenches, constraints for all four modes, and the flow from synthesis to a GDS with pad ring, seal ring and fill. The sign-off and the project's own scripts have run on the full chip in nine passes (the eighth did not finish). *Seventh full pass* (61bf8bc, previous machine) and *Ninth full pass* (a27bbb5, current machine) end SIGNOFF PASS, with the scan, reset, gating, power and floorplan scripts passing on their final databases. The setup miss that a clean rebuild showed in *Eighth full pass* is fixed in the last repair stage, and its row has left `signoff/pending`. `signoff run --release` on the ninth pass's databases at commit 7f8639e also ends SIGNOFF PASS (29 checks, `record` among them within 2% of `runs/signoff.csv`). The two rows of the project's own in `signoff/pending` below did not stop it, because sign-off does not judge them.
 
 Open (the cell count and the bench time also stand in `signoff/pending` as rows of the project's own, which sign-off does not judge):
 
@@ -49,7 +49,6 @@ Open (the cell count and the bench time also stand in `signoff/pending` as rows 
 - The same five mutants survived in the second to ninth passes, and none can be caught from the ports by a bench of reasonable length: two saturating counters that need 65,535 drops or 524,287 frames without a PPS edge, a BIST collar range check that only a faulty memory shows, a synchronizer entry whose lost reset every assignment overwrites before use, and a multiplier step count whose mutant looks equivalent from reading the RTL (the multiplier is 0 whenever that count is), which the sign-off prover did not settle.
 - The eight bench runs take 72 s together in *Ninth full pass* (sign-off's own sum of simulation time; 62 s in the clean rebuild of 7c01249 on the same machine, 75 to 131 s on the previous one), against an aim of 40 s. They simulate 33.7 ms, and the design alone, held idle in a probe top built with sign-off's own Verilator command, took 1.71 s a simulated millisecond on the previous machine, so the floor there was about 58 s even with no bench cost. perf puts about 2% of the time in the bench's own scheduling. Only shorter cases can gain, and the cuts found so far (about 2 ms) are not made yet (*Eighth full pass*).
 - The flow repeats byte for byte on one machine but not across machines (*Eighth full pass*). *Ninth full pass* has +0.128 ns of register setup slack at the slow corner, and its last repair gives the mixer paths about 0.25 ns more than before, but a rebuild on another machine has not been tried.
-- `signoff run --release` has not been run.
 - The stricter copy of the kit's antenna deck that `signoff help closing` describes (it ignores diodes that only a higher metal joins, so nets across a memory's edge show) ran on the ninth pass's GDS. It flags one net, at the gate of `u_core.u_detector.u_lane0.u_bins.u_collar.rdata[2]`, with a cumulative metal ratio of 200.2 against the limit of 200, on every layer from Metal3 up. That help text lets a ratio of up to 220 stand there, so nothing was changed; the kit's own deck and sign-off's `antenna` check pass.
 - `flow/electrical.tcl` repeats six lines between its two buffer insertion procedures, and `flow/lockup.tcl` and `flow/test_clock.tcl` share a 13-line walk up a clock branch (both found by `duplicates`); they are left as they ran.
 
