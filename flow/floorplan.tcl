@@ -33,17 +33,18 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Size the core for the starting utilization
-# The side is a whole number of sites and of row pairs (30.24 um), which keeps the outline square and the Metal1 rails paired.
-set utilization 0.53
+# Set the core
+# The outline was fixed when the RTL froze: 67 steps of 30.24 um (eight rows, a whole number of sites), the whole
+# number of steps nearest to 53% starting utilization for that netlist. scripts/check_floorplan.py fails if a netlist
+# moves the utilization over a point away.
+set steps 67
 set side_step 30.24
-set exact_side [expr {sqrt(($cell_area + $macro_area) / $utilization)}]
-set core_side [expr {round($exact_side / $side_step) * $side_step}]
+set core_side [expr {$steps * $side_step}]
+set utilization [expr {($cell_area + $macro_area) / ($core_side * $core_side)}]
 puts [format "floorplan: %d standard cells, %.0f um2" $cell_count $cell_area]
 puts [format "floorplan: %d macros, %.0f um2" $macro_count $macro_area]
-puts [format "floorplan: core side sqrt((%.0f + %.0f) / %.2f) = %.2f um, rounded to %.2f um" \
-  $cell_area $macro_area $utilization $exact_side $core_side]
-puts [format "floorplan: utilization %.1f%%" [expr {100 * ($cell_area + $macro_area) / ($core_side * $core_side)}]]
+puts [format "floorplan: core side %d x %.2f = %.2f um, utilization %.1f%%" $steps $side_step $core_side \
+  [expr {100 * $utilization}]]
 
 # Add the ring
 set ring_margin 35.0
