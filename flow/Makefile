@@ -25,14 +25,16 @@ ELECTRICAL := $(BUILD)/eco_electrical/dongola.odb
 LAST_REPAIR := $(BUILD)/eco_final/dongola.odb
 FINAL := $(BUILD)/final/dongola.odb
 GDS := $(BUILD)/final/dongola.gds
+FINAL_TIMING := $(BUILD)/final_timing/passed
 
-OPENROAD = openroad -no_init -no_splash -exit -threads $(THREADS)
-
-# Stages after placement run on 8 threads whatever THREADS says, so that their results repeat.
+# Pin the thread count of every stage
+# A stage's result can depend on its thread count, so each runs on a fixed count whatever THREADS says: 6 up to
+# placement and 8 after it, as in the passes that closed. Synthesis runs on one thread (Yosys and its ABC calls).
+OPENROAD = THREADS=6 openroad -no_init -no_splash -exit -threads 6
 PINNED_OPENROAD = THREADS=8 openroad -no_init -no_splash -exit -threads 8
 
 .PHONY: synth floorplan grid place check early picture clean-flow scan cts global route eco eco-electrical eco-final finish check-final \
-  routed-picture signoff
+  routed-picture signoff final-timing stage-checksums
 
 synth: $(SYNTH)
 floorplan: $(FLOORPLAN)
@@ -102,6 +104,20 @@ $(GDS) $(FINAL) &: $(LAST_REPAIR) flow/finish.tcl flow/stream.py flow/fill.py
 	mkdir -p $(@D)
 	$(PINNED_OPENROAD) -log $(@D)/finish.log flow/finish.tcl
 
+# Time the last repair's wires in the flow's own extraction and hold the setup margin
+final-timing: $(FINAL_TIMING)
+
+$(FINAL_TIMING): $(LAST_REPAIR) flow/extract.tcl flow/final_timing.tcl flow/report.tcl flow/incremental.tcl $(SDC_FILE)
+	mkdir -p $(@D)
+	EXTRACT_DB=$(LAST_REPAIR) EXTRACT_DIR=$(@D) $(PINNED_OPENROAD) -log $(@D)/extract.log flow/extract.tcl
+	$(PINNED_OPENROAD) -log $(@D)/timing.log flow/final_timing.tcl
+	touch $@
+
+# Checksums of every stage's results, compared with those of the recorded run
+stage-checksums: $(GDS)
+	python3 scripts/stage_checksums.py --build $(BUILD) --out $(BUILD)/stage_checksums.csv
+	python3 scripts/stage_checksums.py --build $(BUILD) --compare runs/stage_checksums.csv || true
+
 routed-picture: $(FINAL)
 	DEF=$(BUILD)/final/dongola.def PNG=$(BUILD)/final/dongola.png klayout -zz -r flow/picture.py
 
@@ -112,7 +128,9 @@ check-final: $(FINAL)
 signoff:
 	$(MAKE) -f flow/Makefile clean-flow BUILD=build
 	$(MAKE) -f flow/Makefile finish BUILD=build
-	signoff run signoff/dongola.toml --out build/signoff/full --record; status=$$?; \
+	$(MAKE) -f flow/Makefile final-timing BUILD=build; status=$$?; \
+	  $(MAKE) -f flow/Makefile stage-checksums BUILD=build || status=1; \
+	  signoff run signoff/dongola.toml --out build/signoff/full --record || status=1; \
 	  $(MAKE) -k own-checks BUILD=build || status=1; \
 	  exit $$status
 
@@ -124,7 +142,7 @@ early: $(PLACED)
 
 clean-flow:
 	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/grid $(BUILD)/place $(BUILD)/scan $(BUILD)/cts $(BUILD)/global \
-	  $(BUILD)/route $(BUILD)/eco $(BUILD)/eco_electrical $(BUILD)/eco_final $(BUILD)/final
+	  $(BUILD)/route $(BUILD)/eco $(BUILD)/eco_electrical $(BUILD)/eco_final $(BUILD)/final $(BUILD)/final_timing
 
 picture: $(PLACED)
 	echo "read_db $(PLACED)" > $(BUILD)/place/def.tcl

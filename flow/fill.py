@@ -263,5 +263,8 @@ for name in layers:
 if short:
     print(f"fill: WARNING, within {AIM:g} points of a limit or past it: {', '.join(short)}")
 
-layout.write(out_file)
+# Leave the dates out of the header, so that a rebuild gives the same bytes
+options = pya.SaveLayoutOptions()
+options.gds2_write_timestamps = False
+layout.write(out_file, options)
 print(f"fill: wrote {out_file}, {time.time() - started:.0f} s")

@@ -37,5 +37,8 @@ if empty or orphans:
     print(f"stream: FAIL, {len(empty)} cells without layout ({', '.join(empty[:5])}), {len(orphans)} orphan cells")
     sys.exit(1)
 
-final.write(out_file)
+# Leave the dates out of the header, so that a rebuild gives the same bytes
+options = pya.SaveLayoutOptions()
+options.gds2_write_timestamps = False
+final.write(out_file, options)
 print(f"stream: wrote {out_file}")
