@@ -22,11 +22,16 @@ proc timer_pin {iterm} {
 }
 
 # Put a new buffer between a driver and its net, or between a net and some of its loads
-proc buffer_driver {iterm master name location} {
-  set net [$iterm getNet]
+proc place_buffer {master name location} {
   set buffer [odb::dbInst_create $::block [[ord::get_db] findMaster $master] $name]
   $buffer setLocation {*}$location
   $buffer setPlacementStatus PLACED
+  return $buffer
+}
+
+proc buffer_driver {iterm master name location} {
+  set net [$iterm getNet]
+  set buffer [place_buffer $master $name $location]
   set short [odb::dbNet_create $::block ${name}_net]
   $iterm disconnect
   $iterm connect $short
@@ -36,9 +41,7 @@ proc buffer_driver {iterm master name location} {
 
 proc buffer_load {iterm master name location} {
   set net [$iterm getNet]
-  set buffer [odb::dbInst_create $::block [[ord::get_db] findMaster $master] $name]
-  $buffer setLocation {*}$location
-  $buffer setPlacementStatus PLACED
+  set buffer [place_buffer $master $name $location]
   set short [odb::dbNet_create $::block ${name}_net]
   $iterm disconnect
   [$buffer findITerm A] connect $net

@@ -115,13 +115,8 @@ proc place_lockup_latches {span lead} {
     set net [$gate getNet]
     set chosen ""
     for {set depth 0} {$depth < 40} {incr depth} {
-      set driver [net_driver $net]
-      if {$driver eq ""} {
-        break
-      }
-      set inst [$driver getInst]
-      set cell [[$inst getMaster] getName]
-      if {![string match sg13g2_buf* $cell] && ![string match sg13g2_dlygate* $cell]} {
+      set inst [branch_buffer $net]
+      if {$inst eq ""} {
         break
       }
       set arrival [clock_arrival_at [$inst findITerm A]]

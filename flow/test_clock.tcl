@@ -301,6 +301,20 @@ proc net_driver {net} {
   return ""
 }
 
+# Find the buffer or delay cell that drives a clock net, or nothing where the branch ends
+proc branch_buffer {net} {
+  set driver [net_driver $net]
+  if {$driver eq ""} {
+    return ""
+  }
+  set inst [$driver getInst]
+  set cell [[$inst getMaster] getName]
+  if {![string match sg13g2_buf* $cell] && ![string match sg13g2_dlygate* $cell]} {
+    return ""
+  }
+  return $inst
+}
+
 # Move registers that stand more than the limit after the target up the delay chain in front of their leaf
 # From the register the walk passes tree buffers to the last cell of a chain of the clock balance (clock_delay_*), and
 # then climbs the chain one cell at a time, until the input of a cell arrives within the limit less 0.1 ns, which
@@ -315,13 +329,8 @@ proc advance_late_registers {registers target limit} {
     set net [$clock getNet]
     set chosen ""
     for {set depth 0} {$depth < 40} {incr depth} {
-      set driver [net_driver $net]
-      if {$driver eq ""} {
-        break
-      }
-      set inst [$driver getInst]
-      set cell [[$inst getMaster] getName]
-      if {![string match sg13g2_buf* $cell] && ![string match sg13g2_dlygate* $cell]} {
+      set inst [branch_buffer $net]
+      if {$inst eq ""} {
         break
       }
       set input [$inst findITerm A]
