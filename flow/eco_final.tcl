@@ -97,6 +97,21 @@ foreach name [lsort -unique $weak] {
 }
 puts "eco: [llength [lsort -unique $weak]] buffers in front of slow memory inputs made drive-4"
 
+# Guard a long memory data net with a diode
+# The stricter antenna deck of the ASIC closing notes (diodes joined only from a higher metal do not count) found the
+# net into u_lane0's bin collar register rdata[2] at a cumulative metal ratio of 200.2 against 200, on the ninth pass's
+# GDS. It runs 280 um from a repeater to the register's D pin with no diode. A diode beside the register joins the net
+# on the lower metals when the net is routed again below.
+set register [$block findInst {u_core.u_detector.u_lane0.u_bins.u_collar.rdata\[2\]$_DFF_PN0_}]
+if {$register eq "NULL"} {
+  error "eco: no register u_lane0.u_bins.u_collar.rdata\[2\]"
+}
+set diode [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_antennanp] rdata_guard_diode]
+$diode setLocation {*}[$register getLocation]
+$diode setPlacementStatus PLACED
+[$diode findITerm A] connect [[$register findITerm D] getNet]
+puts "eco: diode on [[[$register findITerm D] getNet] getName] beside [$register getName]"
+
 # Open the routing for changes
 remove_fillers
 global_route -start_incremental
