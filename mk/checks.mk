@@ -11,9 +11,9 @@ GATING_NETLIST ?= $(CHECK_NETLIST)
 POWER_OUT ?= $(BUILD)/power
 CHECK_THREADS ?= 3
 
-.PHONY: own-checks scan-shift reset-xcheck clock-gating power-ratios floorplan-final
+.PHONY: own-checks scan-shift reset-xcheck clock-gating power-ratios floorplan-final clock-tree
 
-own-checks: scan-shift reset-xcheck clock-gating power-ratios floorplan-final
+own-checks: scan-shift reset-xcheck clock-gating power-ratios floorplan-final clock-tree
 
 scan-shift:
 	python3 scripts/scan_shift.py $(SCAN_NETLIST) --build $(CHECKS)/scan
@@ -31,3 +31,7 @@ power-ratios:
 # Floorplan, scan and layer targets on the routed database
 floorplan-final:
 	python3 scripts/check_floorplan.py $(CHECK_NETLIST) --floorplan $(BUILD)/floorplan/dongola.odb
+
+# Clock tree by corner and gate level, with the clock share of sign-off's power beside the database
+clock-tree:
+	python3 scripts/clock_tree.py $(CHECK_NETLIST) --build $(CHECKS)/clock_tree --threads 4
