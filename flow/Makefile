@@ -29,7 +29,9 @@ FINAL_TIMING := $(BUILD)/final_timing/passed
 
 # Pin the thread count of every stage
 # A stage's result can depend on its thread count, so each runs on a fixed count whatever THREADS says: 6 up to
-# placement and 8 after it, as in the passes that closed. Synthesis runs on one thread (Yosys and its ABC calls).
+# placement and 8 after it, as in the passes that closed. Synthesis runs on one thread, and with address space
+# randomization off, because Yosys numbered some of the channel manager's and sample buffer's nets differently from
+# one run to the next with it on (five runs of one commit gave four netlists); with it off, runs repeat.
 OPENROAD = THREADS=6 openroad -no_init -no_splash -exit -threads 6
 PINNED_OPENROAD = THREADS=8 openroad -no_init -no_splash -exit -threads 8
 
@@ -51,7 +53,8 @@ finish: $(GDS)
 
 $(SYNTH): $(DESIGN_JSON) $(RTL_FILES) flow/synth.tcl flow/scan_flops.v
 	mkdir -p $(@D)
-	SYNTH_DIR=$(@D) RTL_FILES="$(RTL_FILES)" yosys -q -c flow/synth.tcl -l $(@D)/synth.log
+	SYNTH_DIR=$(@D) RTL_FILES="$(RTL_FILES)" YOSYS_MAX_THREADS=1 setarch $(shell uname -m) -R \
+	  yosys -q -c flow/synth.tcl -l $(@D)/synth.log
 	@grep -A3 "Chip area" $(@D)/stat.txt | head -4
 
 $(FLOORPLAN): $(SYNTH) flow/setup.tcl flow/floorplan.tcl flow/pads.tcl flow/macros.tcl
