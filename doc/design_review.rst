@@ -3,7 +3,7 @@ Design review
 
 The plan was reviewed before design work by reviewers who had no part in it and who worked concrete cases through it. Each row gives the failing case, its severity, the change that answers it and the test or run that covers it. Rows 1 to 16 are the findings of the first review. Rows 17 to 22 come from a second reading of the plan and the requirements, and were settled in the specification before the RTL was written. Row 23 was found when the first lanes were synthesized, and changes the detector's structure.
 
-Bench runs are named as in ``design.json``. A run marked *later* belongs to a flow stage that has not been run yet.
+Bench runs are named as in ``design.json``, and flow and sign-off runs by the title of their run record. Where no run has yet shown a case answered, the row says so and gives the reason.
 
 .. list-table::
    :header-rows: 1
@@ -28,22 +28,22 @@ Bench runs are named as in ``design.json``. A run marked *later* belongs to a fl
      - With the phase taken modulo 1,024, a fifth lane only repeats lane 0, and a fifteenth macro has no place.
      - serious
      - The bin grid follows the lane count L: 256 L bins at 384 kHz / 256 L, phase modulo 256 L. The floorplan keeps a place for a fifth bank.
-     - First-synthesis run record with the cell count and the chosen L; bench run ``workload`` has bursts in bins of every lane.
+     - *First synthesis and the lane count*, with the cell count and the chosen L; bench run ``workload`` has bursts in bins of every lane. The floorplan stage stops if the fifth bank's place in row M2 does not fit (*Dongola implementation*, section *Macro rows*).
    * - 4
      - BIST_EN can switch next to a lane or tracker access, which the macros forbid, and a BIST started in idle finds the memory clocks stopped.
      - serious
      - BIST is a request: the frame ends, the tracker and decoder drain, the memory gates are forced open, and MEN and BIST_MEN stay low for two cycles on each side of every BIST_EN edge. The datapath is reset afterwards.
-     - Wrapper assertions of the BIST_EN rule in every run; bench run ``bist`` (mid-traffic and from idle); BIST on the final netlist *later*.
+     - Wrapper assertions of the BIST_EN rule in every run; bench run ``bist`` (mid-traffic and from idle); BIST on the final netlist in *Ninth full pass*, whose sign-off passes its gate-level simulation, bench run ``bist`` on the final netlist among the 16 items.
    * - 5
      - With balanced clocks about 1,900 macro inputs miss the macros' 0.85 to 0.99 ns input hold at the slow corner.
      - serious
      - The macro clock pins are a branch of their own, 0.7 ns ahead of the registers that feed them.
-     - Clock-tree and routed runs with hold at both corners and the hold-buffer count *later*.
+     - *Scan chains and clock tree*: the memory clocks lead their feeders by 0.69 to 0.97 ns at the slow corner, and hold meets at both corners after the tree with 584 hold buffers (``msg_clk_div`` aside). *Sixth full pass*: 186 hold buffers in the first repair on extracted wires, 280 and 1,032 in the second, none in the last. *Ninth full pass*: hold met on the routed chip in every mode and corner (worst +0.047 ns). No run has counted how many hold buffers sit on memory inputs.
    * - 6
      - Equal logic bands leave the middle band about 80% dense while the outer bands sit near 35% and 22%.
      - serious
-     - Bands are sized from the synthesized area of their units, and the channel manager and BIST controller sit in the open east end of row M1.
-     - Placement run record with density per band and the layout picture; the floorplan check in CI.
+     - Bands are sized from the synthesized area of their units. The channel manager and BIST controller were to sit in the open east end of row M1, but global placement did not converge in a region there (*Flow bring-up*), so they are placed freely.
+     - *First placement* gives the band heights from the synthesized areas and the placement picture, and the floorplan check passes in CI and on the final database of *Ninth full pass*. Still open: no run has measured the density of each band, so the run records do not yet show that the middle band is relieved.
    * - 7
      - Products at the sample's scale fill a 16-bit bank word at -36 dBFS over a 1,024-sample dwell, so a strong peak ties with its neighbours.
      - moderate
@@ -92,8 +92,8 @@ Bench runs are named as in ``design.json``. A run marked *later* belongs to a fl
    * - 16
      - Rows S and N lie on the core edges, so most south and north pads face macros, and the only low-metal way in from the north is the gap beside the keep-out.
      - minor
-     - The ``clk`` pad stands opposite that gap, and the sample wires cross row S on Metal5 and above.
-     - Floorplan run record and layout picture.
+     - The ``clk`` pad stands opposite that gap, and the sample wires cross row S on Metal5.
+     - *First placement* (the floorplan stage's figures and the placement picture) and the routed picture of *Ninth full pass*. The floorplan check, in CI and on the final database of *Ninth full pass*, requires the ``clk`` pad between row N and the keep-out. The memories block Metal1 to Metal4 and signals route on Metal2 to Metal5, so a wire can cross row S only on Metal5, and routing, DRC and LVS pass in *Ninth full pass*.
    * - 17
      - A channel starts at its dwell's first sample, wherever the burst begins, so symbol pairs were counted from an arbitrary symbol, and a Costas loop locked 180 degrees out gave a complemented message.
      - serious

@@ -1,0 +1,555 @@
+Dongola implementation: floorplan, power, clocking and scan
+===========================================================
+
+Dongola is placed, routed and signed off flat, as one level. The pad ring, the core and its 14 memories are built together, and sign-off times the whole chip in one session. The layout follows the data flow of *Dongola specification*. Samples enter on the west and south edges and are written into the sample buffer along the south edge of the core. The detector takes them in the bands just above, the tracker and the decoder's add-compare-select work in the wide middle band, the survivor memories and the traceback lie along the north edge, and messages and SPI leave on the east edge. The core clock enters on the north edge, next to a 300 um square in the north-east corner that is kept free for the analog group.
+
+You build the layout with ``make synth floorplan grid place scan cts global route eco eco-electrical eco-final finish``, and each stage prints the figures quoted below into its log under ``build/``. ``make check`` holds the placed database to the outline, keep-out, pin sides and macro orientations described here, and CI runs it on every landing. ``make check-final`` does the same on the final database, where it also traces the scan chains.
+
+Floorplan
+---------
+
+Outline
+~~~~~~~
+
+The core is a square sized for 53% starting utilization, so its area is the synthesized cell area plus the memory area, divided by 0.53. The frozen netlist (38,310 cells, unchanged since the synthesis of *Third full pass*) has 3,260,905 um2 of cells, pads and memories together. Less the 75 pads of 80 x 180 um (1,080,000 um2) and the 14 memories (1,477,256 um2), this leaves 703,649 um2 of standard cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - value
+   * - standard cells and memories
+     - 703,649 + 1,477,256 = 2,180,905 um2
+   * - core area at 53%
+     - 4,114,916 um2
+   * - exact side
+     - 2,028.53 um
+   * - side step
+     - 30.24 um (63 sites of 0.48 um, and 4 row pairs of 7.56 um)
+   * - steps
+     - 2,028.53 / 30.24 = 67.08, rounded to 67
+   * - core side
+     - 67 x 30.24 = 2,026.08 um (536 rows), 4,105,000 um2
+   * - starting utilization
+     - 53.1%
+   * - ring depth per side
+     - bond pad 70 + seal-ring offset 70 + pad 180 + ring margin 35 = 355 um, rounded up to the grid (355.20 um west, 355.32 um south)
+   * - die side
+     - 2,026.08 + 2 x 355.32 = 2,736.72 um, 7.49 mm2
+
+The step of 30.24 um is the least common multiple of the site width and the height of a row pair, so the square core holds a whole number of sites across and of row pairs up, with rails of the same net along its south and north edges. The outline is fixed at these sides from RTL freeze on, and the locked sign-off limits hold the die area as a goal. The floorplan stage prints the utilization that the outline gives (53.1% for the frozen netlist), and the floorplan check fails if a netlist moves it more than one point from 53%. Coordinates below are in um from the die's lower left corner, and the core runs from (355.20, 355.32) to (2,381.28, 2,381.40).
+
+Macro rows
+~~~~~~~~~~
+
+The 14 memories stand in six horizontal rows, left-aligned on the core's west edge. Every memory has its signal pins on Metal2 along one long edge, so each is turned R0 (pins south) or MX (pins north) to face the band of logic that uses it. Only these two orientations are used, which keeps the memories' Metal4 supply pins upright under the Metal5 straps of *Power grid*.
+
+.. list-table:: Memories
+   :header-rows: 1
+
+   * - memory
+     - instances
+     - kit macro
+     - size (um)
+   * - sample buffer
+     - ``u_sample_buffer.u_bank0`` to ``3``
+     - RM_IHPSG13_1P_512x32_c2_bm_bist
+     - 416.64 x 191.34
+   * - bin banks
+     - ``u_detector.u_lane0.u_bins`` to ``u_lane3``
+     - RM_IHPSG13_2P_256x32_c2_bm_bist
+     - 702.83 x 136.97
+   * - channel state
+     - ``u_tracker.u_state``
+     - RM_IHPSG13_1P_256x64_c2_bm_bist
+     - 784.48 x 118.78
+   * - path metrics
+     - ``u_decoder.u_metrics``
+     - RM_IHPSG13_1P_512x32_c2_bm_bist
+     - 416.64 x 191.34
+   * - survivors
+     - ``u_decoder.u_survivor0`` to ``3``
+     - RM_IHPSG13_1P_512x64_c2_bm_bist
+     - 784.48 x 191.34
+
+Each row's pins face the unit that reads the memory, since every read lands in a collar register at the pins and the read path is the longest in the chip (see *Memory branch*).
+
+.. list-table:: Macro rows, south to north, for the frozen netlist
+   :header-rows: 1
+
+   * - row
+     - memories
+     - orientation
+     - pins face
+     - used by
+     - y, south to north edge (um)
+   * - S, on the core edge
+     - sample buffer 0 to 3
+     - MX
+     - band 1
+     - written by the sample interface, read by the detector (band 1) and the tracker (band 2)
+     - 355.32 to 546.66
+   * - M1 lower
+     - bin banks 0 and 1
+     - R0
+     - band 1
+     - lanes 0 and 1
+     - 755.58 to 892.55
+   * - M1 upper, back to back
+     - bin banks 2 and 3
+     - MX
+     - band 2
+     - lanes 2 and 3
+     - 902.58 to 1,039.55
+   * - M2 lower
+     - channel state, path metrics, and the place kept for a fifth bin bank
+     - R0
+     - band 2
+     - tracker, add-compare-select
+     - 1,659.00 to 1,850.34
+   * - M2 upper, back to back
+     - survivors 0 and 1
+     - MX
+     - band 3
+     - traceback
+     - 1,860.60 to 2,051.94
+   * - N, on the core edge
+     - survivors 2 and 3
+     - R0
+     - band 3
+     - traceback
+     - 2,189.88 to 2,381.22
+
+Memories in a row abut or stand at least 3.2 um apart, because the buried n-layers of two memories must either merge or keep their spacing (NBL.c). Back-to-back rows stand 10 um apart. A pin side keeps a 40 um placement blockage along its row, which leaves a channel for the Metal2 pins. The slot above the channel state, which is 72.56 um lower than the path metrics beside it, is blocked too, since cells there could only be reached from its ends. The place for a fifth bin bank follows the path metrics in row M2 lower and ends at x = 2,262 um. A fifth bin bank, if the netlist has one, is placed there, and the floorplan stage stops if that place would not fit in the core.
+
+The survivors are written by the add-compare-select part of the decoder in band 2 and read by the traceback in band 3. Their pins face the reader, and the decision words reach them over or around row M2. In the same way the tracker's reads of the sample buffer cross row M1 on Metal5 or pass its open east end (x = 1,764 to 2,381 um).
+
+Logic bands
+~~~~~~~~~~~
+
+The rows take 1,059.30 um of the core's height (the tallest memory of each row, plus the two 10 um gaps). The remaining 966.78 um is shared between three bands in proportion to the synthesized cell area of the units that work on each band's memories. The floorplan stage sums those areas and prints the split, which you find in ``build/floorplan/floorplan.log``. For the frozen netlist it gives::
+
+    macros: band 1 holds 116388 um2 of cells, 208.8 um high
+    macros: band 2 holds 345137 um2 of cells, 619.2 um high
+    macros: band 3 holds 77388 um2 of cells, 138.8 um high
+    macros: rows 1059.30 um, bands 966.78 um
+
+.. list-table:: Bands
+   :header-rows: 1
+
+   * - band
+     - between rows
+     - units counted
+     - height (um)
+     - rows of cells, halos aside (um)
+   * - 1
+     - S and M1
+     - sample interface, sample buffer control, detector mixer, lanes 0 and 1
+     - 208.8
+     - 128.8
+   * - 2
+     - M1 and M2
+     - lanes 2 and 3, tracker, decoder except the traceback
+     - 619.2
+     - 539.2
+   * - 3
+     - M2 and N
+     - traceback, message port, SPI and registers, timebase, clocks and resets
+     - 138.8
+     - 58.8
+
+The channel manager, the BIST controller and the chip-level glue belong to no band. They were first held in the open east end of row M1 by a placement region, in which global placement did not converge (*Flow bring-up*), so no unit has a region now. The bands only size the space between the rows, and placement puts each cell where its connections pull it.
+
+Keep-out
+~~~~~~~~
+
+The 300 um square at the core's north-east corner (x = 2,081.28 to 2,381.28 um, y = 2,081.40 to 2,381.40 um) holds the analog group's temperature diode and process monitor. The floorplan stage gives it a placement blockage and a routing blockage on Metal1 to Metal5 over the whole square, and trims the rows at its west edge, so that no Metal1 rail enters it. After the power grid is drawn, blockages on TopMetal1 and TopMetal2 fill the space between the straps, each one spacing away from them (9 on each layer). The fill script leaves the square empty.
+
+.. list-table:: What crosses the keep-out
+   :header-rows: 1
+
+   * - layer
+     - shapes
+   * - Metal1 to Metal5
+     - none
+   * - TopMetal1
+     - 8 upright straps, 4 VDD and 4 VSS
+   * - TopMetal2
+     - 8 horizontal straps, 4 VDD and 4 VSS
+
+Row N ends at x = 1,927.36 um, 153.92 um clear of the square. That gap is the only way into the core from the north below Metal5, and the ``clk`` pad stands opposite its middle.
+
+Pad ring
+~~~~~~~~
+
+The ring holds 75 pads, 55 for signals and 20 for supplies. Each side carries three core-supply pads (VDD or VSS) and one IOVDD and one IOVSS pad, spread among its signals. Inputs are ``sg13g2_IOPadIn`` and outputs ``sg13g2_IOPadOut16mA``. Every pad gets a 70 um bond pad outside it, and the corners and gaps take the kit's corner and filler cells. Between the corner cells each side has 2,096.72 um, room for 26 pads of 80 um.
+
+.. list-table:: Pads by side, in order
+   :header-rows: 1
+
+   * - side
+     - order
+     - signal pads
+     - supply pads
+     - pitch (um)
+   * - west
+     - south to north
+     - ``samp_clk``, ``samp_strobe``, ``samp_i[11:0]`` from bit 11
+     - VDD 2, VSS 1, IOVDD 1, IOVSS 1
+     - 110.4
+   * - south
+     - west to east
+     - ``samp_q[0]`` to ``samp_q[11]``
+     - VDD 1, VSS 2, IOVDD 1, IOVSS 1
+     - 123.3
+   * - east
+     - north to south
+     - ``msg_clk``, ``msg_data[7:0]`` from bit 7, ``msg_valid``, ``msg_ready``, ``spi_sclk``, ``spi_cs_n``, ``spi_mosi``, ``spi_miso``, ``irq``
+     - VDD 2, VSS 1, IOVDD 1, IOVSS 1
+     - 99.8
+   * - north
+     - west to east
+     - ``rst_n``, ``pps``, ``test_mode``, ``scan_en``, ``scan_in[3:0]`` from bit 3, ``scan_out[3:0]`` from bit 3, ``clk``
+     - VDD 1, VSS 2, IOVDD 1, IOVSS 1
+     - about 116
+
+The sides follow the data flow. The sample port arrives at the south-west corner, where the sample buffer and band 1 begin. ``samp_clk`` and ``samp_strobe`` stand at the south end of the west edge, beside row S and band 1. The south pads face row S, and their wires cross it on Metal5, since the memories block Metal1 to Metal4. The message port and SPI leave on the east edge, where the rows end short of the core edge and the logic reaches the pads directly. ``msg_clk``, ``msg_data[7]`` and ``msg_data[6]`` stand beside the keep-out, so their wires enter the core south of it. ``spi_miso`` keeps only about 2 ns for its clock path, and its test clock mux stands at the ``spi_sclk`` pad (see *Test clock muxes*).
+
+The north pads spread over the part of the edge west of the ``clk`` slot, except three supply pads east of it. ``clk`` is placed at x = 2,004 um, opposite the middle of the gap between row N and the keep-out, so that the clock root reaches the core on any layer. The other north pads carry reset, PPS and test signals, none of which has a tight budget in operation, and their wires cross row N on Metal5.
+
+Power grid
+----------
+
+Rings and straps
+~~~~~~~~~~~~~~~~
+
+A core ring on TopMetal1 and TopMetal2 joins the six VDD and six VSS pads, and straps on the same layers cover the core in a mesh. Stacked vias join the straps to the Metal1 rails of the rows. The memories take their supply on Metal4 pins (VDD!, VDDARRAY! and VSS!), which run upright and which the core grid never reaches, so every memory has Metal5 straps of its own across it.
+
+.. list-table:: Grid
+   :header-rows: 1
+
+   * - layer
+     - shape
+     - width (um)
+     - pitch (um)
+     - direction
+     - joined to
+   * - TopMetal1
+     - core ring, VDD outside and VSS inside, 2 um apart, 4.5 um outside the core
+     - 5.0
+     -
+     - upright sides
+     - TopMetal2 ring
+   * - TopMetal2
+     - core ring, as above
+     - 5.0
+     -
+     - horizontal sides
+     - supply pads
+   * - TopMetal1
+     - straps, 27 VDD and 27 VSS
+     - 2.2
+     - 75.6 for each net, VDD and VSS 37.8 apart
+     - upright
+     - ring, TopMetal2 straps, Metal1 rails
+   * - TopMetal2
+     - straps, 27 VDD and 27 VSS
+     - 2.2
+     - 75.6 for each net
+     - horizontal
+     - ring, TopMetal1 straps
+   * - Metal5
+     - straps over each memory, 2 um beyond its outline
+     - 2.0
+     - 20
+     - horizontal
+     - memory pins on Metal4, TopMetal1 straps
+   * - Metal1
+     - rails along every row
+     - 0.44
+     - 3.78
+     - horizontal
+     - TopMetal1 straps
+
+The strap pitch is 10 row pairs, so no point of a Metal1 rail lies more than 37.8 um from a strap of its own net. Signals route on Metal2 to Metal5 only, which leaves both top metals to the grid.
+
+IR budget
+~~~~~~~~~
+
+The specification's limit is a static drop of 2% per rail at 1.25 times full-load power, fed from the core pads. Static drop scales with current, so at full-load power the drop must stay under 2% / 1.25 = 1.6%, the limit that sign-off checks. The chip is one level, so the whole budget belongs to this grid. Full load is the bench's sustained workload (bench run ``workload``) on the final netlist's activity.
+
+.. list-table:: IR budget at full-load power, figures from *Ninth full pass*
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - supply, typical corner
+     - 1.20 V
+   * - limit per rail
+     - 1.6% of 1.20 V = 19.2 mV
+   * - full-load power with pads (sign-off)
+     - 37.01 mW
+   * - full-load core power, cells and memories
+     - 33.33 mW
+   * - core current per rail
+     - 33.33 mW / 1.20 V = 27.8 mA, 4.6 mA a core-supply pad on average
+   * - measured drop, worst rail
+     - 6.51 mV (0.54%)
+   * - effective grid resistance
+     - 6.51 mV / 27.8 mA = 0.23 ohm
+   * - core power at which the drop reaches the limit
+     - 33.33 mW x 19.2 / 6.51 = 98 mW, 2.9 times full load
+
+Sign-off holds each rail ideal at its six pad connections on TopMetal2 and leaves the pads' own current out, so the drop in bond wires and package is outside this budget. The I/O rails feed no core cell and are not analysed.
+
+Clock structure
+---------------
+
+Clocks by mode
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - source
+     - period (ns)
+     - modes
+     - setup uncertainty (ns)
+   * - ``clk``
+     - pad ``clk``, north
+     - 8.51, 40.0 in ``shift``
+     - all
+     - 0.2553, 1.2 in ``shift``
+   * - ``samp_clk``
+     - pad ``samp_clk``, west
+     - 32.55
+     - ``func``, ``bist``, ``capture``
+     - 0.9766
+   * - ``spi_sclk``
+     - pad ``spi_sclk``, east
+     - 100.0
+     - ``func``, ``bist``, ``capture``
+     - 3.0
+   * - ``msg_clk_div``
+     - output of ``u_clkrst.u_msg_clock_buffer``
+     - 34.04
+     - ``func``, ``bist``
+     - 1.0212
+   * - ``msg_clk``
+     - port ``msg_clk``, generated from ``msg_clk_div``
+     - 34.04
+     - ``func``, ``bist``
+     - 1.0212
+
+Setup uncertainty is 3% of each period and hold uncertainty 50 ps. Cell and net delays are derated by 5% either way. In ``capture`` the sample and SPI clocks still exist, but with ``test_mode`` high the test clock muxes select ``clk`` and the two clocks reach no register.
+
+Gating levels and the tree
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every unit clock is gated in three levels, as *Dongola specification*, section *Units and connections*, describes: a root gate for each unit, a gate for each lane or engine, and a gate for each pipeline stage. The gates are ``sg13g2_slgcp_1`` cells, and 98.5% of flops sit behind at least one (*Ninth full pass*). The flops outside them are the root gates' enable registers, the reset and crossing synchronizers, the requests between units, the SPI bit counter and the message port's valid and write pointer on the divided clock (*Own sign-off checks*). A memory's clock comes through its own bank or read gate, and so through fewer gates than the registers that feed it.
+
+A root gate's clock arrives early, near the top of the tree, while the flop that drives its enable sits at the full insertion delay of the registers. The enable therefore has only a period less that difference to settle, so it comes straight from a flop with no logic in between. Sign-off times this gating check like any setup path.
+
+The clock tree stage builds the tree from the ``clk`` pad as follows:
+
+1. Every clock gate and test clock mux moves to the centre of its loads, from the leaves up. Placement leaves a gate beside its enable logic, while the tree builder starts the gate's subtree at the centre of its registers, so the gate's weak output would drive hundreds of micrometres of wire. A mux fed by a pad stays at that pad.
+2. The tree is built with ``sg13g2_buf_8`` at the root and ``sg13g2_buf_4`` and ``sg13g2_buf_8`` below it. Leaves are clustered by eight sinks within 60 um, because the kit's Liberty limits fanout to 8 on clock nets too, and trunks get a buffer every 100 um. Buffers keep off the memories, and the tree uses no non-default rule.
+3. Tree buffers that legalization moved more than 80 um from their nets move back, every clock node whose output still reaches more than 60 um gets a buffer behind it, and nets over a fanout of 8 are split.
+4. Clock nets are sized with Metal4's resistance and capacitance and routed on Metal4 and Metal5, which global routing leaves nearly empty. Routed on Metal2 and Metal3, some stages came out 0.7 ns slower than the estimate (*First route*).
+
+Balance
+~~~~~~~
+
+The tree builder balances each gated net on its own, so registers under three stacked gates see their clock up to 3 ns after those under one (*Scan chains and clock tree*). The balance step then walks the tree from the ``clk`` pad, takes the latest register's latency at the slow corner as its target, and adds delay from the root down to bring every register of ``clk`` up to it, leaving alone any within 0.08 ns. A gate whose registers are all early is delayed as a whole, otherwise its buffer subtrees and leaf groups are delayed one by one. A delay chain is ``sg13g2_dlygate4sd3_1`` cells for the bulk and ``sg13g2_buf_2`` cells for the rest, and it ends in a buffer to keep the slew at the pins low. Two rounds, each measured again with the timer, take up what the first misjudged, since a delay cell gives less than its nominal 0.85 ns on a short wire. A gate with a memory anywhere below it is never delayed as a whole, so that the memories keep their own branch. In *Scan chains and clock tree* the balance took the middle 98% of registers from 2.18 to 4.95 ns to 4.49 to 5.37 ns at the slow corner.
+
+The balance is what makes the tree long. The register insertion delay lands near the latest register's latency, about 4.8 ns at the slow corner, and the balance adds about 4,500 cells (see *Measured insertion delay and skew*).
+
+The repair stages on extracted wires then change the tree in three ways. In the first repair, a clock net that reaches a sink more than 150 um from its driver gets a drive-8 repeater for every group of at most eight of its sinks, near ones included, so that the net's sinks keep their balance. The second repair makes the drive-2 buffers that end a delay chain at three or more clock pins, or at a memory, drive-4 buffers, which keeps the clock slew at typical under 150 ps. The last repair moves two groups of registers off the balance on purpose, because the detector's mixer paths had too little of the period:
+
+- The detector's sample register (behind ``u_sample_buffer.u_hold_gate``) loses the last buffer of its delay chain and is clocked earlier. One buffer is enough, and two break hold (*Seventh full pass*).
+- The product registers of lanes 1 to 3 get three ``sg13g2_buf_2`` between their clock gate and its tree and are clocked about 0.3 ns later. Their own paths onward had 1.4 to 2.5 ns to spare (*Ninth full pass*).
+
+Memory branch
+~~~~~~~~~~~~~
+
+The memories' clock pins are a branch of their own that arrives 0.7 ns ahead of the registers that feed them, at the slow corner. The lead answers two problems at once, without delay cells on the memory inputs (*Design review*, row 5):
+
+.. list-table:: Memory timing at the slow corner, 8.51 ns period
+   :header-rows: 1
+
+   * - path
+     - without the lead
+     - with 0.7 ns lead
+   * - input hold, 0.85 to 0.99 ns plus 0.05 ns uncertainty
+     - every input needs 1.04 ns of delay after its feeder's clock edge, about 1,900 inputs
+     - 0.34 ns, which the feeder's clock-to-output of about 0.4 ns covers
+   * - read, clock-to-output 6.45 ns (512x32) with 5% derate, 6.77 ns, into the collar register
+     - data at 6.77 ns of the 8.51 ns period
+     - data at 6.07 ns, 0.7 ns more margin
+   * - inputs, setup
+     - full period
+     - period less 0.7 ns
+
+The 512x64 memories read in 6.48 ns, the two-port bin banks in 5.32 ns and the channel state in 5.22 ns. Every read lands in a collar register at the memory's pins with no logic in front of it, and the collar register is clocked with the other registers, not with the memory. The BIST clock pins take the same gated clock as the functional ones.
+
+Because a memory sits under fewer gates than its feeders, its clock arrives earlier than theirs in the tree as built. The macro clock step measures, for each memory, the mean slow-corner latency of the registers in its input fan-in against the latency at its ``A_CLK`` pin, and puts a delay chain in front of the memory's clock pins until the lead is 0.7 ns, in two rounds. Delay can only be added, so a memory that stands closer than 0.7 ns is only reported. The lead came to 0.69 to 0.97 ns in *Scan chains and clock tree* and 0.61 to 0.98 ns in *Third full pass*.
+
+Message clock
+~~~~~~~~~~~~~
+
+``msg_clk`` is ``clk`` divided by four in ``u_clkrst``. A two-bit counter makes it, and ``u_msg_clock_buffer`` (``sg13g2_buf_8``) buffers it. The generated clock ``msg_clk_div`` is defined on that buffer's output, because the tree builder fails on a clock defined at a register output. The clock then passes the message test clock mux to the message port's output registers and to the ``msg_clk`` pad, where the generated clock ``msg_clk`` is defined. The forwarded clock and its data leave through the same 16 mA pad type, so the board sees them with matched pad delays. The port budgets are those of *Dongola interface*, section *Pins*, with the outputs valid 15 ns before the next rising edge of ``msg_clk`` and ``msg_ready`` 15 ns after it.
+
+The divider register is left out of the balance. Its own clock pin is delayed instead, until the registers of ``msg_clk_div``, which lie behind its clock-to-output, the buffer and the mux, arrive with the ``clk`` target. The flow's sessions load both corners at once, where ``msg_clk_div`` takes the slow corner's latency up to its divider at the fast corner too, and this shows hold misses of several nanoseconds that do not exist. Hold repair in the flow therefore leaves out ``msg_clk_div`` and the message ports, and the hold of that domain rests on fixed delay cells and on sign-off, which times one corner at a time:
+
+- one ``sg13g2_dlygate4sd3_1`` in front of each message output pad, for the receiver's hold at the fast corner,
+- four delay cells, and a fifth from the second repair, in front of each ``msg_data`` register input that comes from ``clk``, and four in front of the synchronized write pointer,
+- one delay cell on ``msg_ready``'s path into the ``msg_valid`` register, for hold in ``capture``.
+
+Test clock muxes
+~~~~~~~~~~~~~~~~
+
+Four ``sg13g2_mux2_1`` cells in ``u_clkrst`` select ``clk`` when ``test_mode`` is high, so that every register runs on ``clk`` in ``shift`` and ``capture``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mux
+     - input 0, operation
+     - registers
+     - placed
+   * - ``u_samp_clock_mux``
+     - ``samp_clk``
+     - sample capture registers and the synchronizers on ``samp_clk``
+     - at the ``samp_clk`` pad
+   * - ``u_spi_clock_mux``
+     - ``spi_sclk``
+     - SPI shift register, bit counter, returned read word
+     - at the ``spi_sclk`` pad
+   * - ``u_miso_clock_mux``
+     - ``spi_sclk``
+     - the ``spi_miso`` flop alone
+     - at the ``spi_sclk`` pad
+   * - ``u_msg_clock_mux``
+     - ``msg_clk_div``
+     - message output registers, ``msg_clk`` pad
+     - at the centre of its loads
+
+``spi_miso`` leaves 7 ns between the falling ``spi_sclk`` edge that launches it and the master's 40 ns window, and its 16 mA pad takes 4.5 to 4.9 ns of that. Its flop therefore has a mux of its own at the pad, and the tree's buffers are taken off the pad net, so the pad drives both SPI muxes directly.
+
+In ``test_mode`` the registers behind the muxes take ``clk`` through the muxes' ``A1`` input, far earlier than the rest of the tree. Delay goes in front of ``A1``, where it serves ``test_mode`` alone. The clock tree stage brings each mux's latest register to the balance target. The first and second repairs, which read the routed wires, then place the middle of each mux's port registers at the mean clock arrival of all ``clk`` registers, which is what sign-off measures port skew against (0.5 ns allowed in ``capture``). They also move a late port register on the tree up its delay chain, and give an early output register a delay of its own, unless an input reaches it.
+
+Lockup latches
+~~~~~~~~~~~~~~
+
+A scan chain passes from one clock tree to the next through a lockup latch (``sg13g2_dllrq_1``, reset tied high with ``sg13g2_tiehi``). The latch is transparent while its ``GATE_N`` is low, and it takes the clock of the chain's previous flop, so it passes that flop's data half a period after the edge. Where the previous flop runs on an inverted clock (the SPI transmit register), the latch takes the clock ahead of the inverter.
+
+The output of a latch then has half a period, less the lead of its clock over the next flop's, to reach the next flop. The first repair therefore moves every latch whose output runs through buffers or delay cells, or spans more than 150 um, beside the flop that it feeds, and drops those cells. The long wire then lies on the latch's data input, which has a whole period. Where the latch's clock still arrives more than 0.5 ns after the next flop's, the latch takes its clock from further up its own branch, through buffers and delay cells only, so that it stays on the previous flop's gating. It then closes no later than the previous flop launches, which keeps that flop's hold at the latch. Sign-off reads the setup into the lockup latches as 0 ns, with time borrowing (*Ninth full pass*). The flow's hold repair leaves out only the latches on ``msg_clk_div``.
+
+Measured insertion delay and skew
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+*Ninth full pass* records sign-off's clock slew and port skew. Its record gives no clock tree stage figures, which *Fourth full pass* is the last to record. Latencies are from the clock tree stage's own report, with placement parasitics, and count from the ``clk`` pin.
+
+.. list-table:: Measured insertion delay and skew
+   :header-rows: 1
+
+   * - figure
+     - value
+     - run
+   * - register insertion delay, slow corner, after the balance
+     - 3.92 to 5.23 ns, mean 4.84 ns
+     - *Fourth full pass*
+   * - register insertion delay, fast corner, after the balance
+     - 1.74 to 2.29 ns
+     - *Fourth full pass*
+   * - balance cells
+     - 4,537
+     - *Fourth full pass*
+   * - memory clock lead over the feeders, slow corner
+     - 0.61 to 0.98 ns
+     - *Third full pass*
+   * - port skew, ``capture``, tightest item
+     - 0.467 ns against 0.5 ns
+     - *Ninth full pass*
+   * - clock slew at typical, worst pin
+     - 126 ps against 150 ps
+     - *Ninth full pass*
+   * - hold, worst over every mode and corner
+     - +0.047 ns
+     - *Ninth full pass*
+
+Scan
+----
+
+Chains
+~~~~~~
+
+Synthesis maps every flop to a scan flop (``sg13g2_sdfrbpq_1``), and the scan stage stitches them after placement into four chains between the ``scan_in[3:0]`` and ``scan_out[3:0]`` pads on the north edge. ``scan_en`` reaches the scan enable of every flop through the buffers that the stage's design repair adds. With ``test_mode`` high every clock gate is open, every register runs on ``clk`` and every reset follows ``rst_n``.
+
+.. list-table:: Chains in *Ninth full pass*
+   :header-rows: 1
+
+   * - chain
+     - flops
+   * - 0
+     - 1,641
+   * - 1
+     - 1,641
+   * - 2
+     - 1,640
+   * - 3
+     - 1,640
+   * - all
+     - 6,562
+
+The chains are balanced within one flop, and a full load or unload takes 1,641 shift cycles, 65.6 us at 25 MHz. The scan shift simulation (``make scan-shift``) shifts random bits through every chain of the final database and finds each bit at its ``scan_out`` after the chain's length. It passed in *Ninth full pass*.
+
+Stitching order
+~~~~~~~~~~~~~~~
+
+The scan stage orders the flops by clock tree and by place:
+
+1. Each flop is assigned to its clock tree, the cells above it from the root down to the first clock gate. The walk follows the test side of each clock mux, so that flops under one unit gate share a tree, and it keeps any inverter that it passes.
+2. Trees are ordered by their centres along serpentine strips 200 um high from the south, with a tree behind an inverter first. Within a tree, flops follow serpentine strips 60 um high.
+3. Each synchronizer's second stage is moved to follow its first stage, because a first stage must feed its second stage alone.
+4. The ordered list is cut into four chains of equal length. Each chain then gets a flop of the ``clk`` tree itself, not behind a test mux and not a synchronizer stage, moved to its start and to its end. A scan port on the sample, SPI or message registers would be timed across a clock crossing in operation, and a chain that ended on a synchronizer's first stage would give it the ``scan_out`` pad as a second load.
+5. Nets longer than 400 um are buffered, because a chain that changes tree can jump a millimetre.
+
+Lockup points
+~~~~~~~~~~~~~
+
+A lockup latch stands wherever the chain passes from one clock tree to another, which the scan stage found at 43 points (*Third full pass*, *Fourth full pass*). The tree behind the inverter (the SPI transmit register, which runs on the inverted clock) follows the first flop of chain 0 behind a latch. That latch opens half a cycle after the flop before it launches, which is after the falling edge on which the SPI flops sample, so no bit is lost. The latches are placed and clocked as *Lockup latches* describes. The floorplan check fails on a chain that changes tree without a latch.
+
+Tester timing
+~~~~~~~~~~~~~
+
+The tester's timing is given in *Dongola interface*, section *Pins*. In ``shift`` and ``capture`` every functional port is timed against ``clk`` at its pin, since the sample, SPI and message registers then run on ``clk``. The constraints express the tester's timing as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - ``clk``
+     - tester changes inputs
+     - input delay
+     - tester compares outputs
+     - output delay
+   * - ``shift`` (``test_mode`` 1, ``scan_en`` 1)
+     - 40 ns
+     - 10 ns after the edge
+     - 10 ns, minimum and maximum
+     - 5 ns before the next edge, ``msg_clk`` included
+     - 5 ns maximum, 0 minimum
+   * - ``capture`` (``test_mode`` 1, ``scan_en`` 0)
+     - 8.51 ns
+     - half a period after the edge
+     - 4.255 ns, minimum and maximum
+     - once, 15 ns after the last capture edge (``spi_miso`` 15 ns after the last falling edge)
+     - 2 x 8.51 - 15 = 2.02 ns maximum against the second edge after the launch (for ``spi_miso`` the second falling edge), as a two-cycle path
+
+The tester compares ``msg_clk`` in shift only. In ``capture`` the constraints bound it to two periods (17.02 ns) from the ``clk`` pin, so that a broken or detoured path still shows.
+
+A capture output launched by an earlier capture edge is never compared, and the first shift edge comes at least 40 ns after the last capture edge, so an output launched by the last capture edge is read once, 15 ns after its launch. This is the written reason for the two-cycle path, whose hold check stays at the launching edge. A strobe one capture period after each edge does not fit, because over the corners the outputs settle between 3.7 and 12.5 ns after the ``clk`` pin's edge.
+
+``rst_n`` and ``pps`` stay asynchronous in every mode and are bounded to one core period up to their first register, with no hold check. In operation each ``scan_in`` reaches only the unselected input of its first flop, and each ``scan_out`` shows the last flop of its chain to nothing outside. Both are bounded to one core period in ``func`` and ``bist``, with no hold check, and the tester's budgets for them hold in ``shift`` and ``capture``.
