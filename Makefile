@@ -2,6 +2,7 @@
 
 include flow/Makefile
 include mk/checks.mk
+include mk/views.mk
 include mk/handoff.mk
 
 SIGNOFF_CONFIG := signoff/dongola.toml
