@@ -11,9 +11,9 @@ GATING_NETLIST ?= $(CHECK_NETLIST)
 POWER_OUT ?= $(BUILD)/power
 CHECK_THREADS ?= 3
 
-.PHONY: own-checks scan-shift reset-xcheck clock-gating power-ratios floorplan-final clock-tree
+.PHONY: own-checks scan-shift reset-xcheck clock-gating power-ratios floorplan-final clock-tree band-report
 
-own-checks: scan-shift reset-xcheck clock-gating power-ratios floorplan-final clock-tree
+own-checks: scan-shift reset-xcheck clock-gating power-ratios floorplan-final clock-tree band-report
 
 scan-shift:
 	python3 scripts/scan_shift.py $(SCAN_NETLIST) --build $(CHECKS)/scan
@@ -35,3 +35,7 @@ floorplan-final:
 # Clock tree by corner and gate level, with the clock share of sign-off's power beside the database
 clock-tree:
 	python3 scripts/clock_tree.py $(CHECK_NETLIST) --build $(CHECKS)/clock_tree --threads 4
+
+# Logic density of each band and hold buffers on memory inputs
+band-report:
+	python3 scripts/band_report.py $(CHECK_NETLIST) --build $(CHECKS)/bands
