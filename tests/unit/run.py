@@ -133,6 +133,9 @@ BENCHES = [
     Bench("spi", "spi_tb", PORT_RTL + ["dongola_spi.sv", "dongola_registers.sv", "dongola_registers_field.sv",
                                       "dongola_registers_counter.sv"]),
     Bench("clkrst", "clkrst_tb", CLKRST_RTL),
+    Bench("counter", "counter_tb", ["dongola_pkg.sv", "dongola_clock_gate.sv", "dongola_sync.sv",
+                                    "dongola_registers_counter.sv", "dongola_timebase.sv"]),
+    Bench("sync", "sync_tb", ["dongola_clock_gate.sv", "dongola_decoder_sync.sv"]),
 ]
 
 
