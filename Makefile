@@ -10,7 +10,7 @@ SIGNOFF_CONFIG := signoff/dongola.toml
 .PHONY: ci bench cases model-tests
 
 # Continuous integration
-ci: model-tests unit bench place check early
+ci: model-tests unit formal bench place check early
 
 # Review cases on the reference model
 model-tests:
@@ -19,6 +19,10 @@ model-tests:
 # Testbench on the RTL
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/bench
+
+# Proof that the channel manager's multiplier is clear whenever its step count is
+.PHONY: formal
+formal: ; python3 tests/formal/run.py $(BUILD)/formal
 
 # Unit testbenches
 .PHONY: unit
