@@ -5,7 +5,7 @@ dongola,bench_idle_end_ns,1.83059e+06
 dongola,bench_idle_start_ns,1.68059e+06
 dongola,bench_partial_end_ns,2.69281e+06
 dongola,bench_partial_start_ns,1.54708e+06
-dongola,cell_area_um2,973460
+dongola,cell_area_um2,973466
 dongola,core_area_um2,4.105e+06
 dongola,die_area_um2,7.48964e+06
 dongola,excepted_endpoints,27615
@@ -14,7 +14,7 @@ dongola,hold_slack_ns,0.047145
 dongola,max_delays_ns,25.53
 dongola,multicycles,3
 dongola,period_ns,8.51
-dongola,power_mw,37.01
+dongola,power_mw,37.0097
 dongola,setup_slack_ns,0
 dongola,synth_cells,38310
 dongola,timed_endpoints,86472
