@@ -117,9 +117,11 @@ $(FINAL_TIMING): $(LAST_REPAIR) flow/extract.tcl flow/final_timing.tcl flow/repo
 	touch $@
 
 # Checksums of every stage's results, compared with those of the recorded run
+# A stage that differs is reported and does not stop the build, since a rebuild elsewhere may differ; a comparison that
+# cannot run fails.
 stage-checksums: $(GDS)
 	python3 scripts/stage_checksums.py --build $(BUILD) --out $(BUILD)/stage_checksums.csv
-	python3 scripts/stage_checksums.py --build $(BUILD) --compare runs/stage_checksums.csv || true
+	python3 scripts/stage_checksums.py --build $(BUILD) --compare runs/stage_checksums.csv; test $$? -ne 2
 
 routed-picture: $(FINAL)
 	DEF=$(BUILD)/final/dongola.def PNG=$(BUILD)/final/dongola.png klayout -zz -r flow/picture.py
