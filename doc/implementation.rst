@@ -278,7 +278,7 @@ IR budget
 
 The specification's limit is a static drop of 2% per rail at 1.25 times full-load power, fed from the core pads. Static drop scales with current, so at full-load power the drop must stay under 2% / 1.25 = 1.6%, the limit that sign-off checks. The chip is one level, so the whole budget belongs to this grid. Full load is the bench's sustained workload (bench run ``workload``) on the final netlist's activity.
 
-.. list-table:: IR budget at full-load power, figures from *Ninth full pass*
+.. list-table:: IR budget at full-load power, figures from *Tenth full pass*
    :header-rows: 1
 
    * - figure
@@ -347,7 +347,7 @@ Setup uncertainty is 3% of each period and hold uncertainty 50 ps. Cell and net 
 Gating levels and the tree
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Every unit clock is gated in three levels, as *Dongola specification*, section *Units and connections*, describes: a root gate for each unit, a gate for each lane or engine, and a gate for each pipeline stage. The gates are ``sg13g2_slgcp_1`` cells, and 98.5% of flops sit behind at least one (*Ninth full pass*). The flops outside them are the root gates' enable registers, the reset and crossing synchronizers, the requests between units, the SPI bit counter and the message port's valid and write pointer on the divided clock (*Own sign-off checks*). A memory's clock comes through its own bank or read gate, and so through fewer gates than the registers that feed it.
+Every unit clock is gated in three levels, as *Dongola specification*, section *Units and connections*, describes: a root gate for each unit, a gate for each lane or engine, and a gate for each pipeline stage. The gates are ``sg13g2_slgcp_1`` cells, and 98.5% of flops sit behind at least one (*Tenth full pass*). The flops outside them are the root gates' enable registers, the reset and crossing synchronizers, the requests between units, the SPI bit counter and the message port's valid and write pointer on the divided clock (*Own sign-off checks*). A memory's clock comes through its own bank or read gate, and so through fewer gates than the registers that feed it.
 
 A root gate's clock arrives early, near the top of the tree, while the flop that drives its enable sits at the full insertion delay of the registers. The enable therefore has only a period less that difference to settle, so it comes straight from a flop with no logic in between. Sign-off times this gating check like any setup path.
 
@@ -444,40 +444,81 @@ Lockup latches
 
 A scan chain passes from one clock tree to the next through a lockup latch (``sg13g2_dllrq_1``, reset tied high with ``sg13g2_tiehi``). The latch is transparent while its ``GATE_N`` is low, and it takes the clock of the chain's previous flop, so it passes that flop's data half a period after the edge. Where the previous flop runs on an inverted clock (the SPI transmit register), the latch takes the clock ahead of the inverter.
 
-The output of a latch then has half a period, less the lead of its clock over the next flop's, to reach the next flop. The first repair therefore moves every latch whose output runs through buffers or delay cells, or spans more than 150 um, beside the flop that it feeds, and drops those cells. The long wire then lies on the latch's data input, which has a whole period. Where the latch's clock still arrives more than 0.5 ns after the next flop's, the latch takes its clock from further up its own branch, through buffers and delay cells only, so that it stays on the previous flop's gating. It then closes no later than the previous flop launches, which keeps that flop's hold at the latch. Sign-off reads the setup into the lockup latches as 0 ns, with time borrowing (*Ninth full pass*). The flow's hold repair leaves out only the latches on ``msg_clk_div``.
+The output of a latch then has half a period, less the lead of its clock over the next flop's, to reach the next flop. The first repair therefore moves every latch whose output runs through buffers or delay cells, or spans more than 150 um, beside the flop that it feeds, and drops those cells. The long wire then lies on the latch's data input, which has a whole period. Where the latch's clock still arrives more than 0.5 ns after the next flop's, the latch takes its clock from further up its own branch, through buffers and delay cells only, so that it stays on the previous flop's gating. It then closes no later than the previous flop launches, which keeps that flop's hold at the latch. Sign-off reads the setup into the lockup latches as 0 ns, with time borrowing (*Tenth full pass*). The flow's hold repair leaves out only the latches on ``msg_clk_div``.
 
 Measured insertion delay and skew
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-*Ninth full pass* records sign-off's clock slew and port skew. Its record gives no clock tree stage figures, which *Fourth full pass* is the last to record. Latencies are from the clock tree stage's own report, with placement parasitics, and count from the ``clk`` pin.
+The figures below come from ``make clock-tree`` on the final database of *Tenth full pass*, with the flow's own extraction. Insertion delay counts from the clock's source port, with the constraints' 1.05 late derate, and is given in ns. Gates are the clock gates above the sink.
 
 .. list-table:: Measured insertion delay and skew
    :header-rows: 1
 
-   * - figure
-     - value
-     - run
-   * - register insertion delay, slow corner, after the balance
-     - 3.92 to 5.23 ns, mean 4.84 ns
-     - *Fourth full pass*
-   * - register insertion delay, fast corner, after the balance
-     - 1.74 to 2.29 ns
-     - *Fourth full pass*
-   * - balance cells
-     - 4,537
-     - *Fourth full pass*
-   * - memory clock lead over the feeders, slow corner
-     - 0.61 to 0.98 ns
-     - *Third full pass*
-   * - port skew, ``capture``, tightest item
-     - 0.467 ns against 0.5 ns
-     - *Ninth full pass*
-   * - clock slew at typical, worst pin
-     - 126 ps against 150 ps
-     - *Ninth full pass*
-   * - hold, worst over every mode and corner
-     - +0.047 ns
-     - *Ninth full pass*
+   * - clock, sinks
+     - gates
+     - sinks
+     - slow min / mean / max
+     - slow skew
+     - fast min / mean / max
+     - fast skew
+   * - ``clk``, registers
+     - 0
+     - 77
+     - 4.238 / 4.853 / 5.438
+     - 1.200
+     - 1.705 / 1.994 / 2.280
+     - 0.574
+   * - ``clk``, registers
+     - 1
+     - 581
+     - 4.009 / 4.921 / 6.802
+     - 2.794
+     - 1.593 / 1.995 / 2.789
+     - 1.196
+   * - ``clk``, registers
+     - 2
+     - 3,444
+     - 4.409 / 5.206 / 6.240
+     - 1.831
+     - 1.742 / 2.080 / 2.455
+     - 0.713
+   * - ``clk``, registers
+     - 3
+     - 2,370
+     - 4.689 / 5.283 / 6.573
+     - 1.884
+     - 1.813 / 2.109 / 2.667
+     - 0.855
+   * - ``clk``, memory clock pins
+     - 1 or 2
+     - 36
+     - 2.589 / 4.339 / 5.092
+     - 2.503
+     - 1.001 / 1.735 / 2.079
+     - 1.078
+   * - ``samp_clk``, registers
+     - 0 or 1
+     - 31
+     - 1.295 / 2.576 / 3.253
+     - 1.959
+     - 0.516 / 1.059 / 1.396
+     - 0.880
+   * - ``spi_sclk``, registers
+     - 0 or 1
+     - 77
+     - 1.324 / 1.994 / 2.692
+     - 1.368
+     - 0.547 / 0.811 / 1.106
+     - 0.559
+   * - ``msg_clk_div``, registers
+     - 0 or 1
+     - 25
+     - 7.038 / 7.484 / 7.998
+     - 0.960
+     - 2.861 / 3.040 / 3.250
+     - 0.389
+
+The spread within one gate level comes from the repairs, which move single registers on purpose (the product clocks of lanes 1 to 3, the sample register, and port registers moved for the port budgets). Sign-off reads, on the same database, a mean ``clk`` arrival of 4.934 ns at the slow corner and 2.024 ns at the fast one, a worst clock slew of 126 ps at the typical corner against 150 ps, and port skew of at most 0.467 ns against 0.5 ns in ``capture``. The tree holds 2,567 tree buffers, 4,676 balance delay cells, 633 repeaters and 282 clock gates, and the clock network takes 11.78 mW of the 37.01 mW at full load (*Tenth full pass*, section *Clock tree*).
 
 Scan
 ----
@@ -487,7 +528,7 @@ Chains
 
 Synthesis maps every flop to a scan flop (``sg13g2_sdfrbpq_1``), and the scan stage stitches them after placement into four chains between the ``scan_in[3:0]`` and ``scan_out[3:0]`` pads on the north edge. ``scan_en`` reaches the scan enable of every flop through the buffers that the stage's design repair adds. With ``test_mode`` high every clock gate is open, every register runs on ``clk`` and every reset follows ``rst_n``.
 
-.. list-table:: Chains in *Ninth full pass*
+.. list-table:: Chains in *Tenth full pass*
    :header-rows: 1
 
    * - chain
@@ -503,7 +544,7 @@ Synthesis maps every flop to a scan flop (``sg13g2_sdfrbpq_1``), and the scan st
    * - all
      - 6,562
 
-The chains are balanced within one flop, and a full load or unload takes 1,641 shift cycles, 65.6 us at 25 MHz. The scan shift simulation (``make scan-shift``) shifts random bits through every chain of the final database and finds each bit at its ``scan_out`` after the chain's length. It passed in *Ninth full pass*.
+The chains are balanced within one flop, and a full load or unload takes 1,641 shift cycles, 65.6 us at 25 MHz. The scan shift simulation (``make scan-shift``) shifts random bits through every chain of the final database and finds each bit at its ``scan_out`` after the chain's length. It passed in *Tenth full pass*.
 
 Stitching order
 ~~~~~~~~~~~~~~~

@@ -6,7 +6,7 @@ Dongola demodulates and decodes Argos-3 high-data-rate bursts for a satellite da
 Outline
 -------
 
-The die is 2,736.72 um square and the core 2,026.08 um square (*Ninth full pass*). The core side is a whole number of row pairs of 30.24 um, chosen for a starting utilization of 53%. Around it, each edge holds these bands, from the die edge inward, as ``flow/floorplan.tcl`` sets them:
+The die is 2,736.72 um square and the core 2,026.08 um square (*Tenth full pass*). The core side is 67 steps of 30.24 um, chosen for a starting utilization of 53%, and is fixed in the floorplan. Around it, each edge holds these bands, from the die edge inward, as ``flow/floorplan.tcl`` sets them:
 
 .. list-table::
    :header-rows: 1
@@ -72,7 +72,7 @@ The four rails run without a break round the ring, through every pad, corner and
 Analog keep-out
 ---------------
 
-A 300 um square in the core's north-east corner is kept for the analog group's temperature diode and process monitor. In the final database of *Ninth full pass* it spans (2,081.28, 2,081.40) to (2,381.28, 2,381.40) um, with its north and east edges on the core's edges. The flow leaves it as follows (``flow/floorplan.tcl``, ``flow/grid.tcl`` and ``flow/finish.tcl``):
+A 300 um square in the core's north-east corner is kept for the analog group's temperature diode and process monitor. In the final database of *Tenth full pass* it spans (2,081.28, 2,081.40) to (2,381.28, 2,381.40) um, with its north and east edges on the core's edges. The flow leaves it as follows (``flow/floorplan.tcl``, ``flow/grid.tcl`` and ``flow/finish.tcl``):
 
 - No cell, row or Metal1 rail lies in it. A placement blockage and a routing blockage on each of Metal1 to Metal5 cover the whole square.
 - TopMetal1 and TopMetal2 cross it with the core grid's straps only: four VDD and four VSS straps on each layer, 2.2 um wide, alternating every 37.8 um, with vias where straps of one net cross. Routing blockages fill the space between the straps, so no signal crosses the square.
@@ -171,7 +171,7 @@ Strobes that arrive while BIST runs are dropped and counted in ``STROBE_DROPS``.
 Scan test
 ---------
 
-The chip has four scan chains from ``scan_in[3:0]`` to ``scan_out[3:0]``, of 1,641, 1,641, 1,640 and 1,640 flops (*Ninth full pass*, ``scripts/scan_shift.py``), so one load takes 1,641 shift cycles, 65.6 us at 40 ns. Lockup latches join the clock trees along the chains and add no shift cycle. Hold ``test_mode`` high for the whole test. It puts every register on ``clk``, opens every clock gate and takes every reset straight from ``rst_n``. Hold ``rst_n`` high through shift and capture, and change it only while ``clk`` is stopped.
+The chip has four scan chains from ``scan_in[3:0]`` to ``scan_out[3:0]``, of 1,641, 1,641, 1,640 and 1,640 flops (*Tenth full pass*, ``scripts/scan_shift.py``), so one load takes 1,641 shift cycles, 65.6 us at 40 ns. Lockup latches join the clock trees along the chains and add no shift cycle. Hold ``test_mode`` high for the whole test. It puts every register on ``clk``, opens every clock gate and takes every reset straight from ``rst_n``. Hold ``rst_n`` high through shift and capture, and change it only while ``clk`` is stopped.
 
 The tester times every functional pin against ``clk`` at its pin (*Dongola interface*, section "Pins"):
 
@@ -205,7 +205,7 @@ A strobe one capture period after each edge does not fit, because over the corne
 Port budgets
 ------------
 
-These are the external delays that ``constraints/dongola.sdc`` sets in modes ``func`` and ``bist``, and that the chip meets at every corner (*Ninth full pass*). For an input, the maximum is the latest time after the clock edge at the chip's pin at which the board's signal settles, and the minimum the earliest at which it may change. For an output, the maximum is the time that the chip leaves to the board and the receiver before the next clock edge at the chip's pin, and the minimum is the hold that the receiver may ask for.
+These are the external delays that ``constraints/dongola.sdc`` sets in modes ``func`` and ``bist``, and that the chip meets at every corner (*Tenth full pass*). For an input, the maximum is the latest time after the clock edge at the chip's pin at which the board's signal settles, and the minimum the earliest at which it may change. For an output, the maximum is the time that the chip leaves to the board and the receiver before the next clock edge at the chip's pin, and the minimum is the hold that the receiver may ask for.
 
 .. list-table::
    :header-rows: 1
@@ -281,9 +281,7 @@ Power is computed by sign-off's power check on the final netlist with extracted 
 
 Core power counts every cell and memory inside the pad ring, and the limits compare core power only. The chip's total adds the pad cells. The static IR drop is computed on VDD and on VSS at the core power of full load, with each rail fed at its six core pads. The requirement is a drop under 2% of the supply at 1.25 times full-load power, so the limit at full-load power is 1.6% (``signoff/dongola.limits.toml``). Drops at partial load and idle are not computed, since they are lower. The breakdown by cell group and the worst points of the grid are in *Power and IR drop*.
 
-.. The figures of the final run go into this table.
-
-.. list-table::
+.. list-table:: Power and static IR drop, *Tenth full pass* (commit 2dc8cd3)
    :header-rows: 1
 
    * - load
@@ -293,36 +291,32 @@ Core power counts every cell and memory inside the pad ring, and the limits comp
      - share limit
      - with pads (mW)
      - static IR drop, VDD and VSS
-     - run
    * - full load
      - ``workload``
-     -
+     - 33.33
      - 100%
      -
-     -
-     -
-     -
+     - 37.01
+     - 6.51 mV (0.54%) and 5.87 mV (0.49%); 8.14 mV (0.68%) and 7.34 mV (0.61%) at 1.25 times, scaled
    * - partial load
      - ``partial``
-     -
-     -
+     - 4.42
+     - 13.3%
      - under 30%
-     -
+     - 8.08
      - not computed
-     -
    * - idle
      - ``idle``
-     -
-     -
+     - 3.72
+     - 11.2%
      - under 15%
-     -
+     - 7.38
      - not computed
-     -
 
 Not signed off, or only estimated
 ---------------------------------
 
-*Ninth full pass* ends SIGNOFF PASS, and ``signoff run --release`` on its databases also passes. Sign-off does not cover everything that integration depends on. These items are open, or rest on estimates:
+*Tenth full pass*, one clean ``make signoff`` of commit 2dc8cd3, ends SIGNOFF PASS, and ``signoff run --release`` on its databases also passes (*Release 1.0*). Sign-off does not cover everything that integration depends on. These items are open, or rest on estimates:
 
 - Power is an estimate for the typical corner alone. The activity comes from a simulation without cell delays, so glitch power is left out, and the workloads are the testbench's, not the instrument's.
 - The IR drop is static and covers VDD and VSS only. IOVDD and IOVSS, dynamic drop and current density are not analysed, and the pad cells' own current is left out. The figure at 1.25 times full load is the full-load figure scaled, not a separate analysis.
@@ -331,7 +325,7 @@ Not signed off, or only estimated
 - The memories' fast corner is their -55 C Liberty, because the kit has no -40 C view (``flow/setup.tcl``).
 - The keep-out square is empty in every check that ran. The merged chip with the analog layout is not checked.
 - No test patterns and no fault coverage are part of the hand-off. ``scripts/scan_shift.py`` shows that every chain shifts, not what the patterns detect.
-- The stricter antenna deck flags one net at a ratio of 200.2 against 200, within the 220 that sign-off's help on closing lets stand, and the kit's own deck passes (*Ninth full pass*, section "Other runs").
-- The flow repeats on one machine, but a rebuild on another machine has not been tried (*Ninth full pass*, section "Not run").
+- Sign-off's antenna check passes, and the stricter copy of the kit's antenna deck described in sign-off's help on closing found no violation on the GDS of *Tenth full pass*.
+- The flow repeats on one machine, with one known exception in the global route stage's database that leaves the routed database unchanged, but a rebuild on another machine has not been tried (*Tenth full pass*, sections *Which stages repeat* and *Not run*).
+- The Liberty views are timing models written by OpenSTA from the final netlist and parasitics. Their output delays carry neither the constraints' 1.05 derate nor the shortest path, so the fast model's clock-to-output is later than the chip's earliest (2.60 ns against 2.16 ns for ``spi_miso`` at 10 pF) and is optimistic for hold at the next level. The message port (``msg_clk``, ``msg_data``, ``msg_valid``, ``msg_ready``) has no arcs, because its clocks are generated inside the chip, and ``scan_en`` and ``test_mode`` have none in ``func``. Time the message port from *Dongola interface* and the port budgets above.
 - The RC corners of the SPEF views are one nominal extraction, with capacitance scaled by 1.12 for max and 0.88 for min (``flow/views_spef.tcl``).
-- The chip has 38,310 cells against the planned 31,000 (*Ninth full pass*). This row of ``signoff/pending`` is the project's own, and sign-off does not judge it.
