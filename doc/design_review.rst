@@ -38,12 +38,12 @@ Bench runs are named as in ``design.json``, and flow and sign-off runs by the ti
      - With balanced clocks about 1,900 macro inputs miss the macros' 0.85 to 0.99 ns input hold at the slow corner.
      - serious
      - The macro clock pins are a branch of their own, 0.7 ns ahead of the registers that feed them.
-     - *Scan chains and clock tree*: the memory clocks lead their feeders by 0.69 to 0.97 ns at the slow corner, and hold meets at both corners after the tree with 584 hold buffers (``msg_clk_div`` aside). *Sixth full pass*: 186 hold buffers in the first repair on extracted wires, 280 and 1,032 in the second, none in the last. *Ninth full pass*: hold met on the routed chip in every mode and corner (worst +0.047 ns). No run has counted how many hold buffers sit on memory inputs.
+     - *Scan chains and clock tree*: the memory clocks lead their feeders by 0.69 to 0.97 ns at the slow corner, and hold meets at both corners after the tree with 584 hold buffers (``msg_clk_div`` aside). *Sixth full pass*: 186 hold buffers in the first repair on extracted wires, 280 and 1,032 in the second, none in the last. *Ninth full pass*: hold met on the routed chip in every mode and corner (worst +0.047 ns). *Tenth full pass*: ``make band-report`` on the final database counts 114 of the 2,153 hold buffers driving 117 memory input pins directly, 55 of them on the tracker's state memory.
    * - 6
      - Equal logic bands leave the middle band about 80% dense while the outer bands sit near 35% and 22%.
      - serious
      - Bands are sized from the synthesized area of their units. The channel manager and BIST controller were to sit in the open east end of row M1, but global placement did not converge in a region there (*Flow bring-up*), so they are placed freely.
-     - *First placement* gives the band heights from the synthesized areas and the placement picture, and the floorplan check passes in CI and on the final database of *Ninth full pass*. Still open: no run has measured the density of each band, so the run records do not yet show that the middle band is relieved.
+     - *First placement* gives the band heights from the synthesized areas and the placement picture, and the floorplan check passes in CI and on the final database of *Ninth full pass*. *Tenth full pass*: ``make band-report`` puts the three bands at 30.6%, 41.3% and 40.6% of their free area after placement and at 38.7%, 49.2% and 56.4% on the final database, with 22.9% of the logic placed outside them, so the middle band is relieved. Equal bands were never built, so the 80% of the case was not measured.
    * - 7
      - Products at the sample's scale fill a 16-bit bank word at -36 dBFS over a 1,024-sample dwell, so a strong peak ties with its neighbours.
      - moderate

@@ -223,7 +223,7 @@ Own scripts
    * - ``clock_tree.py``
      - PASS
 
-``make band-report`` was added after 2dc8cd3 and ran at a later commit on this run's final database (PASS): the three logic bands stand at 38.7%, 49.2% and 56.4% of their free area, and 22.9% of the logic lies outside them. The comparison step of ``make stage-checksums`` could not run in this pass, because ``runs/stage_checksums.csv`` did not exist yet; its table is the one this pass wrote.
+``make band-report`` was added after 2dc8cd3 and ran at a later commit on this run's placed and final databases (PASS): the three logic bands stand at 30.6%, 41.3% and 40.6% of their free area after placement and at 38.7%, 49.2% and 56.4% at the end, and 22.9% of the logic lies outside them. The comparison step of ``make stage-checksums`` could not run in this pass, because ``runs/stage_checksums.csv`` did not exist yet; its table is the one this pass wrote.
 
 Weaknesses found, not fixed in this run
 ---------------------------------------
