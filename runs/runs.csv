@@ -22,3 +22,4 @@ eighth full pass (clean rebuild),a43429b,GDS and sign-off (slack fails; DRC and 
 ninth full pass (clean rebuild),7c01249,GDS and full sign-off (SIGNOFF OPEN: slack),-0.037,-0.04,+0.041 (met in every mode and corner),0,0,4104999,38310,ninth_full_pass.rst
 ninth full pass,a27bbb5,GDS and full sign-off (SIGNOFF PASS),0.000 (latch borrowing; registers +0.128),0.00,+0.047 (met in every mode and corner),0,0,4104999,38310,ninth_full_pass.rst
 tenth full pass (one clean run),2dc8cd3,GDS and full sign-off (SIGNOFF PASS; lock compared; own scripts pass),0.000 (latch borrowing; registers +0.128),0.00,+0.047 (met in every mode and corner),0,0,4105000,38310,tenth_full_pass.rst
+release 1.0 (signoff run --release on the tenth pass databases),33f89f5,full sign-off with release bars (SIGNOFF PASS; lock compared; record 22 of 22),0.000 (latch borrowing; registers +0.128),0.00,+0.047 (met in every mode and corner),0,0,4105000,38310,release_1_0.rst
