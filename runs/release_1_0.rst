@@ -73,6 +73,14 @@ Views
      - ``dongola_func.sdc``, ``dongola_bist.sdc``, ``dongola_shift.sdc``, ``dongola_capture.sdc``
      - each read by OpenSTA without the mode variable
 
+The read-back was seen to fail on damaged views, on the ninth pass's database while the views were written: with the maximum SPEF cut to 30 MB and the LEF cut to 300 lines, ``make read-back-views`` stopped with::
+
+    read_back_views: LEF: FAILED: [ERROR ODB-0292] LEF data from .../damaged/dongola.lef is discarded due to errors
+    read_back_views: Liberty and SPEF slow_1p08V_125C: FAILED: Error: ... dongola_max.spef line 1197831, syntax error
+    read_back_views: FAILED: LEF, Liberty and SPEF slow_1p08V_125C
+
+A SPEF cut after a whole net (9,028 loaded nets without parasitics), a LEF without obstructions, a truncated Liberty and an SDC naming a missing pin failed as well.
+
 The Liberty models have no arcs on the message port and carry no output derate, as *Dongola integration* says in section *Not signed off, or only estimated*. None of the views is committed.
 
 Not run
