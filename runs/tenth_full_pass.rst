@@ -229,6 +229,29 @@ Weaknesses found, not fixed in this run
 ---------------------------------------
 
 - ``flow/extract.tcl`` writes its fast-corner SPEF at 0.786 of the nominal wire capacitance, not 0.88: OpenROAD's ``adjust_rc`` scales the extracted values, not those of its previous call, so the second factor (0.88 / 1.12) lands on the nominal. The fast view of the three repair stages and of ``make final-timing`` therefore has 512 pF of wire where sign-off has 573 pF. The hold figures above still agree with sign-off's within a picosecond, and sign-off, which reads its own extraction, passes. The fix changes what the repairs see, so it waits for the next pass. ``flow/views_spef.tcl`` writes the hand-off SPEF at 0.88.
+
+  A probe after this run, in a scratch clone with the second factor set to 0.88, ran the three repairs, the finish and ``make final-timing`` from this run's routed database, and then sign-off's ``slack`` check alone:
+
+  .. list-table::
+     :header-rows: 1
+
+     * - figure
+       - this run (fast SPEF at 0.786)
+       - probe (fast SPEF at 0.88)
+     * - fast-corner hold after routing, flow's view
+       - -0.157 ns
+       - -0.220 ns
+     * - hold buffers in the first, second and last repair
+       - 182, 341 + 994, 16
+       - 194, 335 + 942, 18
+     * - worst register setup, slow corner, flow and sign-off
+       - +0.128 ns, +0.1278 ns
+       - +0.104 ns, +0.1036 ns
+     * - hold, slow and fast corner, sign-off
+       - +0.047 ns, +0.056 ns
+       - +0.084 ns, +0.062 ns
+
+  The corrected fast view is the more pessimistic one for hold, so the flow's hold view in this run was optimistic. Sign-off's ``slack`` check passed on the probe's database, with the 0.1 ns register margin kept by 0.004 ns. The other sign-off checks were not run on it.
 - Sign-off's mutants check still lists the five mutants of earlier passes, because it runs the chip testbench on a flat netlist. Three are now killed in unit benches (``counter``, ``sync``), one by the BIST unit bench's faulty memory case, and one is proved equivalent (``make formal``).
 
 Not run

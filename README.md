@@ -48,7 +48,7 @@ Closed: the specification (with the chip's size derived in section *Size*), the 
 Open:
 
 - No rebuild on another machine has been made, so the first stage that differs between machines is not known. On this machine every stage repeated the ninth pass except two. Synthesis varied from run to run until address space randomization was turned off (five runs, four netlists), which is enough to explain the difference between machines that *Eighth full pass* saw, though that was not shown. The global route stage's database differed from the ninth pass's in 444 bytes with identical timing reports, and the routed database after it was the same byte for byte; the cause was not found. The last repair and the finish differ by design (a new antenna diode).
-- `flow/extract.tcl` writes the flow's fast-corner SPEF at 0.786 of nominal wire capacitance instead of 0.88, because `adjust_rc` scales the extracted values and not those of its previous call. The repairs' fast-corner view therefore has less wire capacitance than sign-off's. Hold agrees with sign-off within a picosecond in *Tenth full pass*, and the fix is left to the next pass because it changes what the repairs see. The hand-off SPEF (`flow/views_spef.tcl`) uses 0.88.
+- `flow/extract.tcl` writes the flow's fast-corner SPEF at 0.786 of nominal wire capacitance instead of 0.88, because `adjust_rc` scales the extracted values and not those of its previous call. The repairs' fast-corner view therefore has less wire capacitance than sign-off's. Hold agrees with sign-off within a picosecond in *Tenth full pass*, but the flow's hold view was the optimistic one: a probe with the factor corrected, run from the tenth pass's routed database through the three repairs and the finish, saw fast-corner hold at -0.220 ns after routing where the tenth pass saw -0.157 ns, and then ended with register setup at +0.104 ns and hold at +0.062 ns (fast) and +0.084 ns (slow) in both its own extraction and sign-off's `slack` check. The fix changes every repair stage's database, so it is left to the next full pass, and this release keeps the flow that was signed off (*Tenth full pass*, section *Weaknesses found, not fixed in this run*). The hand-off SPEF (`flow/views_spef.tcl`) uses 0.88.
 - Sign-off's mutants check still lists the same five survivors, because it runs the chip testbench on a flat netlist that a bench cannot reach into. Three are killed in unit benches (`counter`, `sync`), one by the BIST unit bench's faulty memory case, and the multiplier step count is proved equivalent by `make formal`. The proof covers the invariant that makes it equivalent, and a direct miter of the unit against the mutant did not finish in 25 minutes.
 - `duplicates --change` on this session's scripts lists 25 pairs of short runs of the same shape, mostly the process and database wrappers that each new script (`clock_tree.py`, `pad_order.py`, `band_report.py`, `read_back_views.py`, `power_tables.py`) repeats from the older ones, and the common opening of the unit benches. They are left as written.
 - The Liberty views carry no output derate and no arcs on the message port (see *Dongola integration*, section *Not signed off, or only estimated*).
