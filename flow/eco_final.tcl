@@ -46,6 +46,29 @@ foreach name [lsort -unique $weak] {
 }
 puts "eco: [llength [lsort -unique $weak]] buffers in front of slow memory inputs made drive-4"
 
+# Buffer the memory inputs that are still slow
+# In a run of 5692a02 sign-off found lane 3's bin memory B_MEN at 0.651 ns of slew against 0.595 ns, driven by a
+# drive-1 NOR gate. The second repair had buffered B_WEN, which shared the net, and the timer then read B_MEN alone
+# below its threshold on the net's old wires; this stage's own report showed it at 0.65 ns. Each memory input still
+# over 0.45 ns after the upsizing above gets a drive-4 buffer beside the pin.
+set buffered 0
+foreach inst [$block getInsts] {
+  if {![string match RM_IHPSG13_* [[$inst getMaster] getName]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL" || [[$iterm getNet] isSpecial]
+        || [[$iterm getMTerm] getName] in $electrical_clock_pins} {
+      continue
+    }
+    if {[get_property [timer_pin $iterm] slew_max] > 0.45} {
+      buffer_load $iterm sg13g2_buf_4 memory_last_input_buffer_$buffered [memory_pin_location $iterm]
+      incr buffered
+    }
+  }
+}
+puts "eco: $buffered memory inputs still over 0.45 ns of slew buffered"
+
 # Guard a long memory data net with a diode
 # The stricter antenna deck of the ASIC closing notes (diodes joined only from a higher metal do not count) found the
 # net into u_lane0's bin collar register rdata[2] at a cumulative metal ratio of 200.2 against 200, on the ninth pass's

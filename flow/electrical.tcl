@@ -106,7 +106,6 @@ proc buffer_memory_pins {input_slew input_span output_slew output_span {prefix m
     if {![string match RM_IHPSG13_* [[$inst getMaster] getName]]} {
       continue
     }
-    set outline [$inst getBBox]
     foreach iterm [$inst getITerms] {
       if {[$iterm getSigType] ne "SIGNAL" || [$iterm getNet] eq "NULL"
           || [[$iterm getMTerm] getName] in $::electrical_clock_pins || [[$iterm getNet] isSpecial]} {
@@ -114,14 +113,8 @@ proc buffer_memory_pins {input_slew input_span output_slew output_span {prefix m
       }
       set net [$iterm getNet]
       set slew [get_property [timer_pin $iterm] slew_max]
-      set pin [$iterm getBBox]
-      set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
-      set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
-      if {$y - [$outline yMin] < [$outline yMax] - $y} {
-        set location [list $x [expr {[$outline yMin] - 4 * $units}]]
-      } else {
-        set location [list $x [expr {[$outline yMax] + $units}]]
-      }
+      set location [memory_pin_location $iterm]
+      lassign [pin_centre $iterm] x y
       if {[$iterm isOutputSignal]} {
         set box [$net getTermBBox]
         if {$slew > $output_slew || [$box dx] + [$box dy] > $output_span * $units} {
@@ -144,6 +137,22 @@ proc buffer_memory_pins {input_slew input_span output_slew output_span {prefix m
     }
   }
   puts "electrical: $inputs memory inputs and $outputs memory outputs buffered"
+}
+
+# Where a memory pin stands, and where its buffer goes: just outside the memory's edge that holds the pin
+proc pin_centre {iterm} {
+  set pin [$iterm getBBox]
+  return [list [expr {([$pin xMin] + [$pin xMax]) / 2}] [expr {([$pin yMin] + [$pin yMax]) / 2}]]
+}
+
+proc memory_pin_location {iterm} {
+  set units [$::block getDbUnitsPerMicron]
+  set outline [[$iterm getInst] getBBox]
+  lassign [pin_centre $iterm] x y
+  if {$y - [$outline yMin] < [$outline yMax] - $y} {
+    return [list $x [expr {[$outline yMin] - 4 * $units}]]
+  }
+  return [list $x [expr {[$outline yMax] + $units}]]
 }
 
 # Repeat the long outputs of the scan lockup latches

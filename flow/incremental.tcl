@@ -118,6 +118,10 @@ proc mend_antennas {reports} {
   }
 }
 
+# Cells that the repairs on extracted wires do not use
+set repair_dont_use {sg13g2_IOPad* sg13g2_Filler* sg13g2_Corner sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2
+  sg13g2_buf_16 sg13g2_inv_16}
+
 # Open a routed database with its extracted wires
 # The resizer takes each net that it creates as bare pins (EST-0027), since a placement estimate together with the
 # incremental global route stopped repair_timing with GRT-0703. A second session on the extracted result repairs what
@@ -128,8 +132,7 @@ proc open_extracted {database reports} {
   set_propagated_clock [all_clocks]
   source $::platform/setRC.tcl
   set ::block [ord::get_db_block]
-  set_dont_use {sg13g2_IOPad* sg13g2_Filler* sg13g2_Corner sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2
-    sg13g2_buf_16 sg13g2_inv_16}
+  set_dont_use $::repair_dont_use
   unset_case_analysis [get_ports scan_en]
 
   # Leave the message clock out of hold repair, as in the clock tree stage
@@ -208,13 +211,96 @@ proc hold_diode_fanout_nets {limit} {
         incr others
       }
     }
-    if {$diodes > 0 && $diodes + $others > $limit && $others <= $limit} {
+    if {$diodes > 0 && $diodes + $others > $limit && $others <= $limit && [strong_enough $net]} {
       $net setDoNotTouch 1
       lappend held $net
     }
   }
   puts "hold: [llength $held] nets over $limit loads only with their antenna diodes left to sign-off's count"
+  puts "hold: $::upsized_held_drivers drivers of those nets upsized for their load"
   return $held
+}
+
+# Give a net that the resizer will not repair a driver strong enough for its load
+# Held nets get no design repair. In a run of 5692a02 sign-off found weight_valid's drive-1 register driving 372 fF
+# over 742 um into two lanes' sum gates, against its Liberty limit of 300 fF, on a net to which antenna repair had
+# given two diodes, and the flow's own report showed it from the second repair on. A driver whose net loads it with
+# more than 80% of its cell's capacitance limit in the slow Liberty, or that slews more than 2.0 ns there (80% of the
+# cells' 2.507 ns), takes the next drive strength of its cell that the repairs use. The net is then held; if no such
+# cell exists it is left to the resizer.
+set upsized_held_drivers 0
+proc read_capacitance_limits {} {
+  set limits [dict create]
+  set liberty [open $::platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib]
+  set cell {}
+  while {[gets $liberty line] >= 0} {
+    if {[regexp {^\s*cell\s*\(\s*"?([A-Za-z0-9_]+)"?\s*\)} $line -> cell]} {
+      continue
+    }
+    if {[regexp {^\s*max_capacitance\s*:\s*([0-9.eE+-]+)\s*;} $line -> limit] && $cell ne ""} {
+      dict set limits $cell [expr {$limit * 1e-12}]
+    }
+  }
+  close $liberty
+  if {![dict exists $limits sg13g2_sdfrbpq_1] || ![dict exists $limits sg13g2_buf_8]} {
+    error "hold: no capacitance limits read from the slow Liberty"
+  }
+  return $limits
+}
+set capacitance_limits [read_capacitance_limits]
+
+proc strong_enough {net} {
+  set driver {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    }
+  }
+  if {$driver eq ""} {
+    return 1
+  }
+  set inst [$driver getInst]
+  set name "[string map {\\ ""} [$inst getName]]/[[$driver getMTerm] getName]"
+  set pin [get_pins -quiet $name]
+  if {[llength $pin] != 1} {
+    error "hold: no timer pin for $name"
+  }
+  set cell [[$inst getMaster] getName]
+  if {![dict exists $::capacitance_limits $cell]} {
+    error "hold: no capacitance limit for $cell"
+  }
+  set load [[get_nets -of_objects $pin] capacitance [sta::find_scene slow] max]
+  if {$load <= 0.8 * [dict get $::capacitance_limits $cell] && [get_property $pin slew_max] <= 2.0} {
+    return 1
+  }
+  if {![regexp {^(.*)_(\d+)$} $cell -> kind drive]} {
+    return 0
+  }
+  set stronger {}
+  foreach library [[ord::get_db] getLibs] {
+    foreach master [$library getMasters] {
+      if {[regexp "^${kind}_(\\d+)\$" [$master getName] -> size] && $size > $drive
+          && ($stronger eq "" || $size < [lindex $stronger 1])} {
+        set excluded 0
+        foreach pattern $::repair_dont_use {
+          if {[string match $pattern [$master getName]]} {
+            set excluded 1
+          }
+        }
+        if {!$excluded} {
+          set stronger [list [$master getName] $size]
+        }
+      }
+    }
+  }
+  if {$stronger eq ""} {
+    puts "hold: [$inst getName] ($cell) drives [format %.0f [expr {$load * 1e15}]] fF with no stronger cell, so its net is repaired"
+    return 0
+  }
+  replace_cell [$inst getName] [lindex $stronger 0]
+  puts "hold: [$inst getName] drives [format %.0f [expr {$load * 1e15}]] fF, $cell made [lindex $stronger 0]"
+  incr ::upsized_held_drivers
+  return 1
 }
 
 proc release_nets {nets} {
