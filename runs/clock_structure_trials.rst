@@ -204,6 +204,43 @@ The flow of 5692a02 (the changes of 33db5f4 and 5692a02 after *Eleventh full pas
 
 The sample port's branch and the repeat rule answer the ``clocks`` failures, with 0.08 ns of port skew and 1.5 ps of clock slew in hand. The extra branch buffers and the 203 repeaters cost 0.27 ns of mean arrival and 0.36 mW of clock power, still inside the targets. The ``electrical`` check still fails on single pins that the repairs leave, a different pair in each run. The checks that this run left out (DRC, LVS, gate-level simulation and the rest) were not run on it.
 
+Validation of e48a694
+---------------------
+
+The two ``electrical`` pins of the validation above were read on its databases. Both were in the flow's own electrical report from the second repair on, and no repair stage answered them:
+
+- ``u_detector.weight_valid`` (a drive-1 register) drives two lanes' sum gates 742 um away, 363 fF in the second repair's extraction. Antenna repair had put two diodes on the net, so the second repair kept it out of design repair (``hold_diode_fanout_nets``, which holds nets that only their diodes take past fanout 8, since sign-off does not count diodes as fanout).
+- Lane 3's bin memory ``B_MEN`` and ``B_WEN`` share a net driven by a drive-1 NOR. The second repair buffered ``B_WEN`` for its slew; the timer then read ``B_MEN`` alone on the net's old wires below the 0.45 ns threshold, and on the routed net it slewed 0.651 ns. The last repair only upsized weak buffers in front of memory inputs, not logic drivers.
+
+Commit e48a694 gives a held net whose load passes 80% of its driver's Liberty capacitance limit, or whose driver slews more than 2.0 ns, the next drive strength of its cell (the net is left to design repair when there is none), and makes the last repair buffer every memory input still over 0.45 ns. The second repair, the last repair, the finish and ``make final-timing`` ran again from the same first repair database, and sign-off's four checks then ran on the final database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - validation (5692a02)
+     - validation (e48a694)
+   * - flow's actions
+     - neither step
+     - ``weight_valid`` made ``sg13g2_sdfrbpq_2`` (12 held nets); 2 memory inputs buffered in the last repair
+   * - ``electrical``
+     - FAIL, two pins
+     - PASS, 37 of 37
+   * - ``clocks``
+     - PASS: port skew 0.424 ns, clock slew 148.5 ps
+     - PASS, 32 of 32: port skew 0.424 ns against 0.5 ns, clock slew 148.5 ps against 150 ps
+   * - ``slack``
+     - PASS, hold +0.0134 ns
+     - PASS, 78 of 78, hold +0.0134 ns (``msg_data[5]`` output hold, fast corner); +0.056 ns into registers and memories
+   * - ``power``
+     - PASS
+     - PASS, 5 of 5: mean ``clk`` arrival 3.315 ns, clock power 7.46 mW, 32.65 mW in all
+   * - ``make final-timing``
+     - every register endpoint at least 0.1 ns of setup
+     - every register endpoint at least 0.1 ns of setup at the slow corner; hold +0.056 ns fast, +0.235 ns slow
+
+The clock tree and the first repair are those of the validation above, so the clock figures are unchanged. The thin margins stay as they were: the clock slew at typical is 1.5 ps inside its limit at ``u_decoder.u_sync.entries[892]``, a drive-8 leaf buffer whose four registers span 290 um, and the message port's output hold is 13 ps inside at the fast corner. The other checks of sign-off were not run on this database.
+
 Not run
 -------
 
