@@ -133,79 +133,79 @@ Bench runs are named as in ``design.json``, and flow and sign-off runs by the ti
      - The memories lose their clock lead. The sample buffer banks sit behind the root gate and a bank gate while their address and select registers are on the root gate's branch or ungated, and the channel state and the bin banks sit at the same gate depth as their feeders. In 1.0 the lead came from delaying every register to 4.9 ns. Without that, a bank's clock arrives about 0.26 ns after its feeders, and address hold misses by about 0.6 ns at the slow corner.
      - serious
      - The plan derives each memory's lead and where it comes from: the memories take their gate's output directly while their feeders sit behind the balance, and any feeder less than 0.75 ns after its memory's clock is delayed at its own clock pin. Those cells count with the balance cells and in the latency figure, and the lead is held against the earliest feeder, not the mean.
-     - ``make clock-tree``: each memory port's lead against its earliest feeder at both corners; ``make band-report``: hold buffers on memory inputs against 1.0's 114; sign-off's hold check in every mode (*Eleventh full pass*).
+     - ``make clock-tree``: each memory port's lead against its earliest feeder at both corners; ``make band-report``: hold buffers on memory inputs against 1.0's 114; sign-off's hold check in every mode (*Eleventh full pass*; *Twelfth full pass*, which signed off).
    * - 25
      - The tree builder's own latency balancing would rebuild the 1.0 tree. It balances the memories' clock nets with the registers and puts its delay buffers as high in the tree as it can, so the memories' lead falls to about zero and the delay sits above the gates again.
      - serious
      - The flow does not ask for it. In this version of the tree builder ``-balance_levels`` is reported obsolete, and the builder's latency balancer reports that it inserted no delay buffer (CTS-0036 in the clock tree stage's log). Its cells would be counted with the balance cells under their own name (``delaybuf_*``).
-     - Clock path tables at the clock tree stage and the clock tree cell counts by source (*Eleventh full pass*).
+     - Clock path tables at the clock tree stage and the clock tree cell counts by source (*Eleventh full pass*; *Twelfth full pass*, which signed off).
    * - 26
      - The extraction probe was misquoted. With the fast-corner SPEF corrected, the repairs add about the same number of hold buffers (1,489 against 1,533), and register setup on the 1.0 tree falls to +0.104 ns.
      - minor
      - The baseline for setup margin is the probe's +0.104 ns, which the new tree has to improve on, and the flow's fast-corner SPEF is now written at 0.88 of nominal.
-     - ``make final-timing`` and sign-off's slack check (*Eleventh full pass*).
+     - ``make final-timing`` and sign-off's slack check (*Eleventh full pass*; *Twelfth full pass*, which signed off).
    * - 27
      - Two bases for insertion delay. The clock tree report applied the 1.05 late derate and read 5.20 ns on average for the 1.0 registers, where sign-off reads 4.934 ns, so a target judged on the report is off by about 5%. The register quoted as ungated at 2.0 ns sits under one gate.
      - minor
      - The target is sign-off's mean register arrival, and ``make clock-tree`` prints that figure on the same basis (4.934 ns on the 1.0 final database, equal to sign-off's). The attribution is corrected in *Dongola implementation*.
-     - The clean run's sign-off figure and ``make clock-tree`` (*Eleventh full pass*).
+     - The clean run's sign-off figure and ``make clock-tree`` (*Eleventh full pass*; *Twelfth full pass*, which signed off).
    * - 28
      - The database that the review worked on was not built by the scripts of the plan: its tree builder had used drive-16 buffers throughout (1,857 of them), where the plan makes only the ``clk`` trunk drive-16, so its mean arrival (3.058 ns) and any power figure belong to another tree.
      - serious
      - The plan's figures are taken again from a clock tree stage database built by the committed scripts (3.022 ns, 36 drive-16 trunk buffers), and the clean run's own figures replace them.
-     - *Eleventh full pass*: the clock tree stage's reports and ``make clock-tree`` on the final database, with cells counted by kind.
+     - *Eleventh full pass* and *Twelfth full pass*: the clock tree stage's reports and ``make clock-tree`` on the final database, with cells counted by kind.
    * - 29
      - The memory leads were held at the slow corner only, and the fast corner binds. Leads against the earliest feeder were 0.734 / 0.213 ns (slow / fast) at lane 0's bin bank, 0.695 / 0.251 ns at sample bank 0, while the memories' fast-corner input hold is 0.32 to 0.40 ns plus 0.05 ns. Fast-corner input hold was met only by hold buffers (61 memory pins at the clock tree stage).
      - serious
      - The lead step holds 0.75 ns at the slow corner and 0.35 ns at the fast one, and makes up a fast-corner shortfall with 1/0.4 times as much slow-corner delay. On the same scan database the smallest leads became 0.754 and 0.330 ns.
-     - ``make clock-tree``: lead table at both corners on the final database; ``make band-report``: hold buffers on memory inputs; sign-off's hold check at the fast corner (*Eleventh full pass*).
+     - ``make clock-tree``: lead table at both corners on the final database; ``make band-report``: hold buffers on memory inputs; sign-off's hold check at the fast corner (*Eleventh full pass*; *Twelfth full pass*, which signed off).
    * - 30
      - The message divider is not left out of the balance as *Dongola implementation* said. Its register sits on the ungated registers' tree behind their balance chain, and the ``msg_clk_div`` registers land about 1.6 ns after the mean ``clk`` register at the slow corner in a one-corner session, where the flow's two-corner session reads 0.9 ns less. The ``clk`` to ``msg_clk_div`` hold reads -1.31 ns (slow) and -0.71 ns (fast) at the clock tree stage.
      - serious
      - The document now says what the flow does. The skew is about 1 ns less than in 1.0 (-2.29 and -1.21 ns at the same stage), where the fixed delay cells of the message crossing and sign-off's one-corner timing closed it, so the structure is kept.
-     - Sign-off's hold check in ``func`` and ``bist`` at each corner (*Eleventh full pass*).
+     - Sign-off's hold check in ``func`` and ``bist`` at each corner (*Eleventh full pass*; *Twelfth full pass*, which signed off).
    * - 31
      - The balance cells were over budget: 1,146 on the review's database, 908 of them ``sg13g2_buf_2``, because a delay under about 0.3 ns was built from buffers alone and chains were stacked at one point in each round.
      - moderate
      - Chains are built from the longest delay cell down at the kit's delays (0.58, 0.31, 0.23 and 0.10 ns), and inner branches of a register tree are not trimmed. The scripts of the plan give 616 balance cells and 99 memory lead cells on the same scan database.
-     - ``make clock-tree``: delay cells by source (*Eleventh full pass*).
+     - ``make clock-tree``: delay cells by source (*Eleventh full pass*; *Twelfth full pass*, which signed off).
    * - 32
      - The clock pins of lane 0's bin bank had 0.53 to 0.57 ns of slew against the memory's 0.38 ns limit, behind a drive-8 buffer 400 um away on a six-pin net. A repeater added later would move the memory's clock after its lead was set.
      - moderate
      - Every memory whose clock pins lie more than 60 um from their driver gets a drive-8 buffer beside it before the balance (13 of 14). The clock tree stage then reports no memory pin over its limit.
-     - The clock tree stage's electrical report and sign-off's ``electrical`` check (*Eleventh full pass*).
+     - The clock tree stage's electrical report and sign-off's ``electrical`` check (*Eleventh full pass*; *Twelfth full pass*, which signed off).
    * - 33
      - Message output hold at the fast corner reads -0.29 ns at ``msg_data[2]`` at the clock tree stage, against -0.23 ns in 1.0, and the one delay cell in front of each message output pad was sized on 1.0.
      - moderate
      - None at the clock tree stage. The hold of the message outputs rests on the fixed delay cells and on sign-off, as in 1.0.
-     - Sign-off's output hold in ``func`` at the fast corner (*Eleventh full pass*).
+     - Sign-off's output hold in ``func`` at the fast corner (*Eleventh full pass*; *Twelfth full pass*, which signed off).
    * - 34
      - The test clock mux step at the clock tree stage takes the latest register behind each mux, so ``u_msg_clock_mux``'s nine port registers stay 0.53 to 0.66 ns below the mean arrival in ``capture``, over the 0.5 ns port skew limit.
      - moderate
      - None at the clock tree stage. The first and second repairs place the middle of each mux's port registers at the mean arrival on the routed wires, as they did in 1.0 from -1.41 ns at the same stage.
-     - Sign-off's ``clocks`` check in ``capture`` (*Eleventh full pass*).
+     - Sign-off's ``clocks`` check in ``capture`` (*Eleventh full pass*; *Twelfth full pass*, which signed off).
    * - 35
      - The balance leaves the latest 5% of registers up to 0.49 ns after the mean, and a scan chain's end flop among them would keep only about 10 ps of the 0.5 ns port skew allowed in ``shift`` and ``capture``.
      - minor
      - None. The latest port register in ``shift`` and ``capture`` was 0.16 ns after the mean at the clock tree stage.
-     - Sign-off's ``clocks`` check in every mode (*Eleventh full pass*).
+     - Sign-off's ``clocks`` check in every mode (*Eleventh full pass*; *Twelfth full pass*, which signed off).
    * - 36
      - *Dongola implementation* said that every root gate's enable comes straight from a flop. The interrupt status gate's enable passes eleven cells from ``u_message.kind[1]``.
      - minor
      - The document is corrected. That gate kept 1.34 ns of gating setup on the review's database.
-     - Sign-off's gating slack (*Eleventh full pass*).
+     - Sign-off's gating slack (*Eleventh full pass*; *Twelfth full pass*, which signed off).
    * - 37
      - The clock power target is not shown by the flow's own estimate. With default activity, which does not model the gates, the clock group read 10.4 mW against 13.3 mW for 1.0 at the same stage, 22% less, where the target needs about 32% less.
      - moderate
      - None in the flow. Sign-off's power check with the workload's activity decides it.
-     - Sign-off's ``power`` check and ``clock_power_mw`` (*Eleventh full pass*).
+     - Sign-off's ``power`` check and ``clock_power_mw`` (*Eleventh full pass*; *Twelfth full pass*, which signed off).
    * - 38
      - The lead step dropped feeders when a later memory on the same clock net needed more delay, because it reset the net's pin list.
      - minor
      - The step keeps every pin and the largest shortfall for each net.
-     - The lead table of ``make clock-tree`` (*Eleventh full pass*).
+     - The lead table of ``make clock-tree`` (*Eleventh full pass*; *Twelfth full pass*, which signed off).
    * - 39
      - Later stages climb any ``clock_delay_*`` chain, so a late port register that feeds a memory would have lost its lead chain, and the last repair's sample register and product clock moves were fixed on 1.0's timing.
      - moderate
      - Lead chains are named ``memory_lead_*``, which the test clock and lockup walks do not climb, and the last repair's two moves are gone. Their cause is answered at the clock tree stage instead (the sample register stays early).
-     - The first and last repairs' logs and the lead table after the last repair (*Eleventh full pass*).
+     - The first and last repairs' logs and the lead table after the last repair (*Eleventh full pass*; *Twelfth full pass*, which signed off).

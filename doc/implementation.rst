@@ -504,7 +504,7 @@ The output of a latch then has half a period, less the lead of its clock over th
 Measured insertion delay and skew
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The figures below come from ``make clock-tree`` on the final database of *Eleventh full pass* (commit d1078fb), with the flow's own extraction. Every figure is on sign-off's basis, the mean of the early and late arrival of the active edge, counted from the clock's source port, in ns. Gates are the clock gates above the sink. The tree of that run is the one described above before 33db5f4, which changed the sample port's branch, the stacking under test muxes and the first repair's repeat rule.
+The figures below come from ``make clock-tree`` on the final database of *Twelfth full pass* (commit e48a694, release 1.1), with the flow's own extraction. Every figure is on sign-off's basis, the mean of the early and late arrival of the active edge, counted from the clock's source port, in ns. Gates are the clock gates above the sink.
 
 .. list-table:: Measured insertion delay and skew
    :header-rows: 1
@@ -517,45 +517,45 @@ The figures below come from ``make clock-tree`` on the final database of *Eleven
    * - ``clk``, registers
      - 0
      - 77
-     - 2.287 / 2.376 / 3.201
-     - 0.975 / 1.022 / 1.371
+     - 2.472 / 2.597 / 3.966
+     - 1.057 / 1.122 / 1.824
    * - ``clk``, registers
      - 1
      - 582
-     - 2.199 / 2.729 / 5.413
-     - 0.918 / 1.174 / 2.656
+     - 2.429 / 2.903 / 5.722
+     - 1.031 / 1.247 / 2.807
    * - ``clk``, registers
      - 2
      - 3,444
-     - 2.391 / 3.030 / 3.965
-     - 0.993 / 1.284 / 1.806
+     - 2.723 / 3.359 / 4.417
+     - 1.130 / 1.425 / 2.069
    * - ``clk``, registers
      - 3
      - 2,369
-     - 2.850 / 3.172 / 4.106
-     - 1.197 / 1.349 / 1.871
+     - 2.877 / 3.377 / 4.225
+     - 1.206 / 1.432 / 1.913
    * - ``clk``, memory clock pins
      - 1 or 2
      - 36
-     - 1.819 / 2.567 / 2.993
-     - 0.750 / 1.148 / 1.369
+     - 1.924 / 2.570 / 2.891
+     - 0.800 / 1.145 / 1.347
    * - ``samp_clk``, registers
      - 0 or 1
      - 31
-     - 1.583 / 2.863 / 3.579
-     - 0.640 / 1.245 / 1.560
+     - 1.342 / 1.986 / 2.593
+     - 0.544 / 0.803 / 1.052
    * - ``spi_sclk``, registers
      - 0 or 1
      - 77
-     - 1.433 / 1.755 / 2.535
-     - 0.596 / 0.748 / 1.099
+     - 1.466 / 1.818 / 2.650
+     - 0.595 / 0.774 / 1.155
    * - ``msg_clk_div``, registers
      - 0 or 1
      - 25
-     - 3.968 / 4.053 / 4.217
-     - 1.688 / 1.722 / 1.807
+     - 4.068 / 4.258 / 4.611
+     - 1.733 / 1.813 / 1.977
 
-Sign-off reads, on the same database, a mean ``clk`` arrival of 3.047 ns at the slow corner and 1.295 ns at the fast one, equal to the report's. The latest registers under one gate are sample buffer registers that feed the sample banks (``frame_wptr[10]`` at 5.41 ns, ``detector_read`` at 5.06 ns), behind their memory lead chains and the first repair's repeaters. The tree holds 1,997 tree buffers, 577 dummy loads, 735 balance delay cells (135 of them for the memories' leads), 77 repeaters and 282 clock gates, and the clock network takes 7.09 mW of the 32.27 mW at full load. Sign-off found port skew of 1.48 ns at the sample capture registers in ``capture`` and twelve lockup latch gates over 150 ps of slew at typical, and the memories' leads had shrunk to 0.29 ns (slow) and 0.00 ns (fast) at sample bank 0 (*Eleventh full pass*, section *What failed*).
+Sign-off reads, on the same database, a mean ``clk`` arrival of 3.315 ns at the slow corner and 1.408 ns at the fast one, equal to the report's. The latest register under one gate (5.72 ns) is on the sample buffer's branch that feeds the sample banks, behind its memory lead chain and the first repair's repeaters. The tree holds 2,062 tree buffers, 601 dummy loads, 875 balance delay cells (98 of them for the memories' leads), 203 repeaters and 282 clock gates, and the clock network takes 7.46 mW of the 32.65 mW at full load. The memories lead their earliest feeders by at least 0.289 ns at the slow corner and 0.021 ns at the fast one on the final database, both at sample bank 3, against the 0.75 and 0.35 ns that the macro clock step sets at the clock tree stage: the memories' clocks come out later on routed wires than the placement estimate, and no later step holds the lead. Sign-off reads 148.5 ps of clock slew at typical, against 150 ps, and port skew of 0.375 ns in ``capture`` against 0.5 ns. *Eleventh full pass* (d1078fb), the tree before 33db5f4, read a mean of 3.047 ns and 7.09 mW, with 1.48 ns of port skew at the sample capture registers; the branches and repeaters that 33db5f4 added for that cost 0.27 ns of mean arrival and 0.37 mW.
 
 Scan
 ----

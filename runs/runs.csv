@@ -25,3 +25,6 @@ tenth full pass (one clean run),2dc8cd3,GDS and full sign-off (SIGNOFF PASS; loc
 release 1.0 (signoff run --release on the tenth pass databases),33f89f5,full sign-off with release bars (SIGNOFF PASS; lock compared; record 22 of 22),0.000 (latch borrowing; registers +0.128),0.00,+0.047 (met in every mode and corner),0,0,4105000,38310,release_1_0.rst
 clock structure trials (clock tree stage and global route on the tenth pass scan database; one validation to sign-off checks),73c4d27 to d1078fb,clock tree stage and global route; one run to GDS and signoff --only slack clocks electrical power,-0.160 (validation; mixer paths),,+0.075 (validation),,,4105000,38310,clock_structure_trials.rst
 eleventh full pass (one clean run),d1078fb,GDS and full sign-off (SIGNOFF FAIL: clocks and electrical; lock compared),0.000 (latch borrowing; registers +0.104),0.00,+0.054 (met in every mode and corner),0,0,4105000,38310,eleventh_full_pass.rst
+validation of e48a694 (second and last repairs to GDS from the 5692a02 validation's first repair; signoff --only slack clocks electrical power),e48a694,second repair to GDS and signoff --only slack clocks electrical power (all four PASS),0.000 (latch borrowing; registers +0.107),0.00,+0.013 (met in every mode and corner),,,4105000,38310,clock_structure_trials.rst
+twelfth full pass (one clean run),e48a694,GDS and full sign-off (SIGNOFF PASS; lock compared; own scripts pass),0.000 (latch borrowing; registers +0.107),0.00,+0.013 (met in every mode and corner),0,0,4105000,38310,twelfth_full_pass.rst
+release 1.1 (signoff run --release on the twelfth pass databases),97f6215,full sign-off with release bars (SIGNOFF PASS; lock compared; record 22 of 22),0.000 (latch borrowing; registers +0.107),0.00,+0.013 (met in every mode and corner),0,0,4105000,38310,release_1_1.rst
