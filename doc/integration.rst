@@ -250,7 +250,7 @@ The message port is source-synchronous. ``msg_clk`` leaves the chip through its 
 
 For each output, the table gives the latest time after the edge at which the new value is valid and the earliest time at which the old value changes. For ``msg_ready``, it gives how long before the edge your signal must settle and how long after the edge it must hold. A negative hold means that ``msg_ready`` may change that long before the edge. The figures include the on-chip derates of the constraints and the 10 pF board load. They leave out the clock uncertainty of the constraints (1.0212 ns for setup and 0.05 ns for hold), because it is a margin of the budget and not a delay of the chip.
 
-The table comes from sign-off's timing of *Twelfth full pass* (commit e48a694). In release 1.0 ``msg_data`` was held 0.362 ns after ``msg_clk`` at the fast corner; in release 1.1 it is held 0.063 ns, which sign-off's output hold passes by 13 ps. Check your receiver's hold time and the board's skew between ``msg_clk`` and ``msg_data`` against this figure. Sign-off's reports give the slack of the message paths but the arrival times of only the worst few, so ``scripts/message_timing.py`` times the message port again in OpenSTA from the same final database, the parasitics that sign-off extracted and the same constraints in mode ``func``, one corner at a time. It fails unless its slack on every message path agrees with sign-off's within 1 ps. Run ``make message-timing`` to rebuild the table from a finished build.
+The table comes from sign-off's timing of *Twelfth full pass* (commit e48a694). In release 1.0 ``msg_data`` was held 0.362 ns after ``msg_clk`` at the fast corner; in release 1.1 it is held 0.063 ns, which sign-off's output hold passes by 13 ps. It shrank because the ``msg_clk`` pad now hangs below two tree levels of its own, behind the split from the output registers' branch (*Twelfth full pass*, section *Message port hold at the fast corner*). Check your receiver's hold time and the board's skew between ``msg_clk`` and ``msg_data`` against this figure. Sign-off's reports give the slack of the message paths but the arrival times of only the worst few, so ``scripts/message_timing.py`` times the message port again in OpenSTA from the same final database, the parasitics that sign-off extracted and the same constraints in mode ``func``, one corner at a time. It fails unless its slack on every message path agrees with sign-off's within 1 ps. Run ``make message-timing`` to rebuild the table from a finished build.
 
 .. include:: message_timing.rst
 

@@ -116,7 +116,48 @@ Timing
     final: 2 latch endpoints under 0.1 ns left out
     final: every register endpoint has at least 0.1 ns of setup slack at the slow corner
 
-Sign-off's ``slack`` check passed in every mode and corner. Its worst register path at the slow corner is again ``u_channel_manager.half[0]`` to ``append[0]``, at +0.1069 ns, against +0.1278 ns in release 1.0 and +0.1036 ns with the corrected fast SPEF on the 1.0 tree; the lockup latches read 0 ns with time borrowing. The worst hold is +0.0134 ns, the output hold of ``msg_data[5]`` at the fast corner, and +0.056 ns into registers and memories (``u_acs.decisions[31]`` into survivor 3's ``A_DIN[31]``). At the message port, ``msg_data`` is now held 0.063 ns after ``msg_clk`` at its pad at the fast corner, against 0.362 ns in 1.0 (*Dongola integration*, section *Message port timing*); sign-off's output hold keeps the 13 ps above over the constraints' budget. The cause of the smaller hold was not read.
+Sign-off's ``slack`` check passed in every mode and corner. Its worst register path at the slow corner is again ``u_channel_manager.half[0]`` to ``append[0]``, at +0.1069 ns, against +0.1278 ns in release 1.0 and +0.1036 ns with the corrected fast SPEF on the 1.0 tree; the lockup latches read 0 ns with time borrowing. The worst hold is +0.0134 ns, the output hold of ``msg_data[5]`` at the fast corner, and +0.056 ns into registers and memories (``u_acs.decisions[31]`` into survivor 3's ``A_DIN[31]``). At the message port, ``msg_data`` is now held 0.063 ns after ``msg_clk`` at its pad at the fast corner, against 0.362 ns in 1.0 (*Dongola integration*, section *Message port timing*); sign-off's output hold keeps the 13 ps above over the constraints' budget. Its cause is read below.
+
+Message port hold at the fast corner
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Read after the release from sign-off's fast-corner hold report in mode ``func`` of this run (``msg_data[5]``) and of *Tenth full pass* (``msg_data[0]``, the worst message bit there). The launch register and the ``msg_clk`` pad share the clock path up to the point where their branches split; the data's earliest arrival at its pad and the clock's latest arrival at its pad are counted from that point. The launch side uses early delays, the capture side late ones, as the report does. Times in ns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - release 1.0
+     - release 1.1
+     - change
+   * - split point
+     - ``clkbuf_0_msg_clk_core``
+     - ``u_msg_clock_mux`` output
+     -
+   * - split point to the ``msg_data`` register's clock pin (early)
+     - 0.412
+     - 0.304
+     - -0.108
+   * - register clock pin to the ``msg_data`` pad output (early)
+     - 1.954
+     - 1.949
+     - -0.005
+   * - split point to the ``msg_clk`` pad's input (late)
+     - 0.064
+     - 0.262
+     - +0.198
+   * - ``msg_clk`` pad (late)
+     - 1.939
+     - 1.928
+     - -0.012
+   * - held after ``msg_clk`` at the pads
+     - 0.362
+     - 0.063
+     - -0.299
+
+Two thirds of the loss is on the clock side. In release 1.0 the ``msg_clk`` pad hung one buffer below the split. In release 1.1 the gate placement stage (``flow/gate_placement.tcl``) counts the pad's input as a register sink of the mux output's net, because it is neither a clock gate nor a memory. It puts the pad in one group with the ungated message registers, drives that group through ``clock_node_buffer_7`` and ``clock_branch_65``, and the tree builder then gives the pad two tree levels of its own (``clkbuf_0_clock_branch_65_clk``, ``clkbuf_1_0__f_clock_branch_65_clk``) on its way to the east edge, about 830 um from the mux (Manhattan, between cell origins). The rest is on the data side. Below the split, the output registers' clock now passes their gate, a node buffer, a branch buffer and two tree levels; in 1.0 it passed a tree buffer and a repeater above the gate, and three tree levels and a repeater below it. The data path from the register to the pad is unchanged, with its ``message_hold_*`` delay cell.
+
+A fix would keep the forwarded clock's pad out of the register groups and drive it from the mux output with one buffer, as in release 1.0, which gives back about 0.2 ns. It was not made: it changes the clock tree of the released design, and needs a full run and a release of its own.
 
 Power and area
 --------------

@@ -69,7 +69,7 @@ Closed in release 1.1: the clock path tables of the 1.0 tree (*Clock paths of re
 
 Open:
 
-- Two margins of release 1.1 are thin, though they pass: the clock slew at typical is 148.5 ps against 150 ps at `u_decoder.u_sync.entries[892]`, behind a drive-8 leaf buffer of the tree builder whose four registers span about 290 um, and `msg_data` is held 0.063 ns after `msg_clk` at its pad at the fast corner (0.362 ns in 1.0), 13 ps over the constraints' output hold. The cause of the smaller message hold was not read.
+- Two margins of release 1.1 are thin, though they pass: the clock slew at typical is 148.5 ps against 150 ps at `u_decoder.u_sync.entries[892]`, behind a drive-8 leaf buffer of the tree builder whose four registers span about 290 um, and `msg_data` is held 0.063 ns after `msg_clk` at its pad at the fast corner (0.362 ns in 1.0), 13 ps over the constraints' output hold. The cause, read from sign-off's hold reports after the release (*Twelfth full pass*, section *Message port hold at the fast corner*): the gate placement stage groups the `msg_clk` pad with the ungated message registers, so the tree builder gives the pad two tree levels of its own and the clock reaches it 0.198 ns later after the split than in 1.0, while the output registers' shorter gated branch takes 0.108 ns off the data side. Keeping the pad out of the register groups, with one buffer from the mux as in 1.0, would give back about 0.2 ns; it needs a full run and a release of its own and was not made.
 - The memory leads that the clock tree stage sets (at least 0.75 ns slow and 0.35 ns fast there) shrink on routed wires to 0.289 and 0.021 ns at sample bank 3, because the memories' clocks come out later than the placement estimate. Nothing after the clock tree stage holds the lead. The hold repair still needed fewer buffers on memory inputs than in 1.0 (81 on 89 pins against 114 on 117).
 - Another machine's rebuild of 5c0b43e gave a netlist of the same size and statistics with other bytes. Here a longer checkout path or 3 kB more environment gave another netlist too (nets of the channel manager renumbered), because Yosys's `splitnets` adds wires in memory-address order, which `setarch -R` does not fix. Synthesis now sorts each module before numbering its nets (607cf70): 14 runs over two checkout paths, several environments and randomization on or off gave one netlist, proved equivalent to the old one. The other machine's netlist itself was not available, so it is not shown that this was its cause, and no rebuild on another machine has been made since.
 - Sign-off's mutants check still lists the same five survivors, because it runs the chip testbench on a flat netlist that a bench cannot reach into. Three are killed in unit benches (`counter`, `sync`), one by the BIST unit bench's faulty memory case, and the multiplier step count is proved equivalent by `make formal`. The proof covers the invariant that makes it equivalent, and a direct miter of the unit against the mutant did not finish in 25 minutes.
