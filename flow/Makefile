@@ -70,9 +70,10 @@ $(PLACED): $(GRID) flow/place.tcl flow/port_registers.tcl $(SDC_FILE)
 	mkdir -p $(@D)
 	$(OPENROAD) -log $(@D)/place.log flow/place.tcl
 
-$(SCANNED): $(PLACED) flow/scan.tcl
+$(SCANNED): $(PLACED) flow/scan.tcl flow/spares.tcl
 	mkdir -p $(@D)
 	$(PINNED_OPENROAD) -log $(@D)/scan.log flow/scan.tcl
+	$(PINNED_OPENROAD) -log $(@D)/spares.log flow/spares.tcl
 
 $(CLOCKED): $(SCANNED) flow/cts.tcl flow/gate_placement.tcl flow/macro_clock.tcl flow/clock_balance.tcl flow/report.tcl
 	mkdir -p $(@D)

@@ -99,12 +99,19 @@ proc serpentine_compare {first second} {
 }
 
 # Group scan flops by clock tree
+# Spare flops stay out of the chains, since their clocks are tied low.
 set flops {}
+set spares 0
 foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]]} {
+    incr spares
+    continue
+  }
   if {[string match sg13g2_sdf* [[$inst getMaster] getName]]} {
     lappend flops $inst
   }
 }
+puts "scan: skipped $spares spare cells"
 array set tree_flops {}
 array set tree_inverted {}
 array set tree_muxed {}
@@ -336,4 +343,4 @@ report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -d
 report_design_area
 puts "scan: [exec head -2 $reports/setup.rpt | tr \\n { }]"
 
-write_db $build/scan/dongola.odb
+write_db $build/scan/stitched.odb

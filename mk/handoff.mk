@@ -10,6 +10,15 @@ PAD_ORDER ?= doc/pad_order.rst
 pad-order:
 	python3 scripts/pad_order.py $(BUILD)/final/dongola.odb --out $(PAD_ORDER)
 
+# Spare cell map from the final database
+# As for the pad order, nothing in the build is a prerequisite.
+SPARE_MAP ?= doc/spare_map.rst
+SPARE_MAP_DB ?= $(BUILD)/final/dongola.odb
+
+.PHONY: spare-map
+spare-map:
+	python3 scripts/spare_map.py $(SPARE_MAP_DB) --out $(SPARE_MAP)
+
 # Message port timing from sign-off's inputs
 # As for the pad order, nothing in the build is a prerequisite.
 MESSAGE_TIMING ?= doc/message_timing.rst

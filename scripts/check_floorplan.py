@@ -237,7 +237,11 @@ def check_scan(check, block):
     wanted = ["scan_en", "test_mode"] + [f"scan_in[{bit}]" for bit in range(CHAINS)] + [f"scan_out[{bit}]" for bit in range(CHAINS)]
     missing = [name for name in wanted if name not in ports]
     check.expect(not missing, f"scan ports present{' (missing ' + ', '.join(missing) + ')' if missing else ''}")
-    flops = [inst for inst in block.getInsts() if inst.getMaster().isCore() and inst.getMaster().isSequential()]
+    # Spare flops have their clocks tied low and stay out of the chains
+    spares = [inst for inst in block.getInsts() if inst.getName().startswith("spare_")]
+    print(f"  note  skipped {len(spares)} spare cells")
+    flops = [inst for inst in block.getInsts() if inst.getMaster().isCore() and inst.getMaster().isSequential()
+             and not inst.getName().startswith("spare_")]
     plain = [inst.getName() for inst in flops if not inst.getMaster().getName().startswith(
         ("sg13g2_sdf", "sg13g2_slgcp", "sg13g2_lgcp", "sg13g2_dllrq"))]
     scan = [inst for inst in flops if inst.getMaster().getName().startswith("sg13g2_sdf")]

@@ -121,7 +121,13 @@ def main():
                 traced[passed] = (gates + list(reversed(path[depth:])), root)
             return traced[seen[0][0]] if seen else (gates, root)
 
-        flops = [(name, pins) for master, name, pins in instances if FLOP.fullmatch(master)]
+        # Set the spare cells apart
+        # Spare flops have their clocks tied low and count as ungated. The share is judged without them.
+        spares = [(master, name) for master, name, pins in instances if name.startswith("spare_")]
+        spare_flops = [name for master, name in spares if FLOP.fullmatch(master)]
+        say(f"skipped {len(spares)} spare cells, {len(spare_flops)} of them flops")
+        flops = [(name, pins) for master, name, pins in instances
+                 if FLOP.fullmatch(master) and not name.startswith("spare_")]
         gates = {name: pins for master, name, pins in instances if GATE.fullmatch(master)}
         if not flops:
             raise CannotRun("no flops in the netlist")
@@ -173,6 +179,8 @@ def main():
         say(f"ungated: {count} flops of {unit} on {root}")
 
     share = 100.0 * (len(flops) - by_level[0]) / len(flops)
+    with_spares = 100.0 * (len(flops) - by_level[0]) / (len(flops) + len(spare_flops))
+    say(f"{share:.1f}% of flops behind a clock gate without the spare flops, {with_spares:.1f}% with them")
     if share < arguments.min_percent:
         say(f"FAIL, {share:.1f}% of flops behind a clock gate, below {arguments.min_percent:.1f}%")
         return 1

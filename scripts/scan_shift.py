@@ -86,14 +86,17 @@ def netlist_from(source, folder):
     return netlist
 
 
-def masters(netlist):
+def masters(netlist, spares=None):
+    # Count instances by master, with the spare cells apart when a dictionary is given for them
     counts = {}
     pattern = re.compile(r"^\s*([A-Za-z_]\w*)\s+(\\\S+|[A-Za-z_]\w*)\s*\(")
     with open(netlist) as text:
         for line in text:
             match = pattern.match(line)
             if match and match.group(1) not in ("module", "input", "output", "inout", "wire", "assign"):
-                counts[match.group(1)] = counts.get(match.group(1), 0) + 1
+                spare = spares is not None and match.group(2).lstrip("\\").startswith("spare_")
+                found = spares if spare else counts
+                found[match.group(1)] = found.get(match.group(1), 0) + 1
     if not counts:
         raise CannotRun(f"no cell instances in {netlist}")
     return counts
@@ -219,15 +222,19 @@ def main():
         netlist = netlist_from(arguments.netlist, arguments.build)
 
         # Count scan flops and lockup latches
-        used = masters(netlist)
+        # Spare flops have their clocks tied low and belong to no chain, so they are left out of the count.
+        spares = {}
+        used = masters(netlist, spares)
         flops = sum(count for master, count in used.items() if SCAN_FLOP.fullmatch(master))
         latches = used.get(LOCKUP_LATCH, 0)
+        spare_flops = sum(count for master, count in spares.items() if SCAN_FLOP.fullmatch(master))
+        say(f"skipped {sum(spares.values())} spare cells, {spare_flops} of them scan flops")
         say(f"{netlist}: {flops} scan flops, {latches} lockup latches")
         if flops == 0:
             raise CannotRun("no scan flops in the netlist")
 
         # Simulate the shift
-        models = write_cell_models(arguments.build, used)
+        models = write_cell_models(arguments.build, set(used) | set(spares))
         bench = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "scan", "dongola_scan_tb.sv")
         simulation = compile_bench(arguments.build, ["dongola_scan_tb", bench], netlist, models, arguments.timeout)
         cycles = 2 * -(-flops // CHAINS) + 256

@@ -17,7 +17,7 @@ STAGES = [
     ("floorplan", ["dongola.odb"]),
     ("grid", ["dongola.odb"]),
     ("place", ["dongola.odb", "setup.rpt"]),
-    ("scan", ["dongola.odb", "setup.rpt"]),
+    ("scan", ["stitched.odb", "dongola.odb", "setup.rpt"]),
     ("cts", ["dongola.odb", "timing_slow.rpt", "timing_fast.rpt"]),
     ("global", ["dongola.odb", "timing_slow.rpt", "timing_fast.rpt"]),
     ("route", ["dongola.odb", "timing_slow.rpt", "timing_fast.rpt"]),
