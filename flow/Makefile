@@ -88,13 +88,13 @@ $(ROUTED): $(GLOBAL) flow/route.tcl flow/incremental.tcl flow/report.tcl
 	$(PINNED_OPENROAD) -log $(@D)/route.log flow/route.tcl
 
 $(REPAIRED): $(ROUTED) flow/extract.tcl flow/eco.tcl flow/incremental.tcl flow/reset_tree.tcl flow/report.tcl \
-  flow/clock_balance.tcl flow/test_clock.tcl flow/clock_repeat.tcl flow/lockup.tcl $(SDC_FILE)
+  flow/clock_balance.tcl flow/test_clock.tcl flow/clock_repeat.tcl flow/lockup.tcl flow/macro_clock.tcl $(SDC_FILE)
 	mkdir -p $(@D)
 	EXTRACT_DB=$(ROUTED) EXTRACT_DIR=$(@D) $(PINNED_OPENROAD) -log $(@D)/extract.log flow/extract.tcl
 	$(PINNED_OPENROAD) -log $(@D)/eco.log flow/eco.tcl
 
 $(ELECTRICAL): $(REPAIRED) flow/extract.tcl flow/eco_electrical.tcl flow/incremental.tcl flow/report.tcl \
-  flow/clock_balance.tcl flow/test_clock.tcl flow/electrical.tcl $(SDC_FILE)
+  flow/clock_balance.tcl flow/test_clock.tcl flow/electrical.tcl flow/clock_repeat.tcl $(SDC_FILE)
 	mkdir -p $(@D)
 	EXTRACT_DB=$(REPAIRED) EXTRACT_DIR=$(@D) $(PINNED_OPENROAD) -log $(@D)/extract.log flow/extract.tcl
 	$(PINNED_OPENROAD) -log $(@D)/eco.log flow/eco_electrical.tcl

@@ -12,14 +12,23 @@
 # spaces its buffers 300 um apart, so distance alone put repeaters on 531 nets, 780 of the 1,036 behind the
 # tree's last level, and raised the mean clock arrival by 0.37 ns, while only 100 of 6,623 clock pins had more than
 # 0.15 ns of slew at the slow corner on the routed wires. A net is therefore repeated only where one of its sinks is
-# also over the given slew at the slow corner, which stands for the 150 ps allowed at typical, or lies more than twice
+# also over the given slew at the slow corner, or lies more than twice
 # the distance away, or is a lockup latch. The latches move in this same session, so their nets carry no extracted
-# wire yet, and the first clean run of this rule left twelve latch gates at up to 412 ps at typical.
-proc repeat_far_clock_sinks {distance slew} {
+# wire yet, and the first clean run of this rule left twelve latch gates at up to 412 ps at typical. Called again on
+# later wires with by_distance off, it repeats by slew alone.
+proc repeat_far_clock_sinks {distance slew {by_distance 1}} {
   set block [ord::get_db_block]
   set db [ord::get_db]
   set reach [expr {$distance * [$block getDbUnitsPerMicron]}]
+
+  # Name new repeaters on from the last one
   set repeated 0
+  foreach inst [$block getInsts] {
+    if {[regexp {^clock_repeat_(\d+)$} [$inst getName] -> index] && $index >= $repeated} {
+      set repeated [expr {$index + 1}]
+    }
+  }
+  set first $repeated
   set nets 0
   foreach net [$block getNets] {
     if {[$net isSpecial]} {
@@ -56,7 +65,7 @@ proc repeat_far_clock_sinks {distance slew} {
         set far 1
       }
     }
-    if {!$far || ($far < 2 && [worst_sink_slew $sinks] <= $slew)} {
+    if {!$far || (($far < 2 || !$by_distance) && [worst_sink_slew $sinks] <= $slew)} {
       continue
     }
     incr nets
@@ -94,7 +103,7 @@ proc repeat_far_clock_sinks {distance slew} {
       incr repeated
     }
   }
-  puts "eco: $repeated clock repeaters on $nets nets with sinks over $distance um from their driver and $slew ns of slew"
+  puts "eco: [expr {$repeated - $first}] clock repeaters on $nets nets with sinks over $distance um from their driver and $slew ns of slew"
 }
 
 # Read the worst slew at a set of sinks, in ns, on the session's wires

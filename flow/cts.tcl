@@ -31,6 +31,7 @@ set_placement_padding -global -left 1 -right 1
 detailed_placement
 set_placement_padding -global -left 0 -right 0
 lock_pad_muxes
+buffer_clock_pads
 
 # Build the trunks and the register trees
 # Only the nets from the clock pads and the nets that reach registers are built. Liberty's fanout limit of 8 holds on
@@ -94,7 +95,7 @@ set clock_dividers [list $divider]
 set target [balance_clock 0.95 [list u_core.u_sample_buffer.u_hold_gate.u_cell]]
 balance_divider msg_clk_div $divider $target
 balance_test_muxes $target
-lead_macros 0.75 0.35 0.4
+set lead_feeders [lead_macros 0.75 0.35 0.4]
 set_placement_padding -global -left 1 -right 1
 detailed_placement
 set_placement_padding -global -left 0 -right 0
@@ -107,6 +108,7 @@ set_propagated_clock [all_clocks]
 unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
 report_macro_clock $reports/macro_clock.rpt
+report_feeder_setup $lead_feeders $reports/lead_feeders.rpt
 
 # Leave the message clock out of hold repair
 # With both corners in one session, msg_clk_div takes the slow corner's latency up to its divider at the fast corner

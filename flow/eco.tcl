@@ -34,8 +34,21 @@ source [file join [file dirname [info script]] lockup.tcl]
 place_lockup_latches 150 0.5
 
 # Repeat the clock nets out to their far sinks, ahead of the repairs, so that the second repair stage reads their wires
+# At the ratio of typical to slow-corner slew read in release 1.1 (0.73), 0.16 ns here is about 117 ps at typical. The
+# leaves that the routing below lengthens are repeated again in the second repair.
 source [file join [file dirname [info script]] clock_repeat.tcl]
 repeat_far_clock_sinks 150 0.16
+
+# Restore the memory clock leads on the routed wires
+# The leads set at the clock tree stage fell on the routed wires of release 1.1 to 0.289 ns slow and 0.021 ns fast at
+# sample bank 3, short of the memories' input hold. They are set again here, after the clock repeaters, against the
+# extracted wires. A chain keeps 0.3 ns of its feeders' setup slack for the later repairs and the 0.1 ns that the
+# flow holds, and each delayed feeder's setup is reported.
+source [file join [file dirname [info script]] macro_clock.tcl]
+report_macro_clock $reports/macro_clock_routed.rpt
+set lead_feeders [lead_macros 0.75 0.35 0.4 0 0.3]
+report_macro_clock $reports/macro_clock.rpt
+report_feeder_setup $lead_feeders $reports/lead_feeders.rpt
 
 # Delay the message outputs
 # msg_clk leaves through a pad like its data, and sign-off, one corner at a time, found msg_valid up to 0.25 ns early

@@ -23,6 +23,15 @@ source [file join [file dirname [info script]] electrical.tcl]
 buffer_slow_drivers 0.6 0.5
 repeat_lockup_outputs 300
 
+# Repeat the clock nets that the first repair's routing lengthened
+# The first repair repeats clock nets on the wires of the routing stage, and its own routing can then detour a leaf. In
+# release 1.1 it took the four-register leaf of u_decoder.u_sync.entries[892] from 0.056 to 0.181 pF, and its slew at
+# the slow corner from 0.075 to 0.203 ns, which sign-off read as 148.5 ps at typical. That pin's ratio of 0.73 puts
+# 140 ps at typical at 0.19 ns here. Nets with a sink over that slew get repeaters again, in groups that span at most
+# 100 um, so that no leaf is left as long as that one.
+source [file join [file dirname [info script]] clock_repeat.tcl]
+repeat_far_clock_sinks 100 0.19 0
+
 # Balance the test clock muxes again
 # The first repair stage balanced them before it added the clock repeaters, whose wires this session reads.
 source /opt/signoff/sdc.tcl
@@ -35,12 +44,14 @@ remove_fillers
 global_route -start_incremental
 
 # Strengthen the ends of the clock delay chains
-# The clock balance and the memory leads end each delay chain with a drive-2 buffer. Sign-off of de70829 found those that drive three to
+# The clock balance ends each delay chain with a drive-2 buffer. Sign-off of de70829 found those that drive three to
 # seven registers of a leaf at up to 213 ps of slew at typical, against 150 ps, so they become drive-4 buffers. Sign-off
-# of 26d8883 found a memory's clock pin alone at up to 212 ps behind a drive-2 buffer, so those become drive-4 too.
+# of 26d8883 found a memory's clock pin alone at up to 212 ps behind a drive-2 buffer, so those become drive-4 too. The
+# memory lead chains are left alone: they already end in a drive-4 buffer where they clock three feeders or more, and
+# upsizing them here took back part of the lead that the first repair had just set.
 set upsized 0
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne "sg13g2_buf_2" || ![regexp {^(clock_delay|memory_lead)_} [$inst getName]]} {
+  if {[[$inst getMaster] getName] ne "sg13g2_buf_2" || ![regexp {^clock_delay_} [$inst getName]]} {
     continue
   }
   set clock_pins 0

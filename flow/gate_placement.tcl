@@ -455,6 +455,7 @@ proc split_clock_nodes {wide} {
   set ::node_nets {}
   set ::register_nets {}
   set ::trunk_nets {}
+  set ::clock_pads {}
   set split 0
   set roots [clock_root_nets]
   set nets $roots
@@ -474,7 +475,9 @@ proc split_clock_nodes {wide} {
       if {[$iterm isOutputSignal]} {
         continue
       }
-      if {[is_clock_node_pin $iterm] || [[[$iterm getInst] getMaster] isBlock]} {
+      if {[string match sg13g2_IOPad* [[[$iterm getInst] getMaster] getName]]} {
+        lappend ::clock_pads $iterm
+      } elseif {[is_clock_node_pin $iterm] || [[[$iterm getInst] getMaster] isBlock]} {
         lappend nodes $iterm
       } else {
         lappend registers $iterm
@@ -514,6 +517,43 @@ proc split_clock_nodes {wide} {
   }
   puts "clock gates: $split register branches split off, [llength $::node_nets] node nets driven directly,\
     [llength $::trunk_nets] trunks and [llength $::register_nets] register nets for the tree builder"
+}
+
+# Drive each forwarded clock's output pad from beside its driver
+# Grouped with the message registers, the msg_clk pad got two tree levels of its own on its way to the east edge,
+# 0.2 ns after the mux output, and the message port's hold at the fast corner fell to 13 ps. The pad hangs from one
+# buffer beside the mux instead, on a net that the tree builder does not build.
+proc buffer_clock_pads {} {
+  set block [ord::get_db_block]
+  set added 0
+  foreach iterm $::clock_pads {
+    set net [$iterm getNet]
+    set driver ""
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} {
+        set driver [$term getInst]
+      }
+    }
+    if {$driver eq ""} {
+      error "clock gates: no driver for the pad [[$iterm getInst] getName]"
+    }
+    set name clock_pad_$added
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] $name]
+    lassign [$driver getLocation] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set driven [odb::dbNet_create $block ${name}_clk]
+    $driven setSigType CLOCK
+    $iterm disconnect
+    $iterm connect $driven
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $driven
+    puts "clock gates: pad [[$iterm getInst] getName] driven by $name beside [$driver getName]"
+    incr added
+  }
+  if {$added == 0} {
+    error "clock gates: no clock output pad found"
+  }
 }
 
 # Split registers whose box spans more than the given width and height together

@@ -70,8 +70,20 @@ foreach inst [[ord::get_db_block] getInsts] {
 # each net, in two rounds. The lead is checked at both corners, since delay cells lose more of their delay at the
 # fast corner than the buffers of the memories' branches: a fast-corner shortfall is made up by its slow-corner
 # equivalent, at the given ratio of fast to slow delay. The macro's own clock is never delayed, since its read data
-# lands in a collar register that runs with the other registers.
-proc lead_macros {slow_lead fast_lead ratio} {
+# lands in a collar register that runs with the other registers. A chain that clocks three or more feeders ends in a
+# drive-4 buffer, which the second repair once put in after the lead was set and so took up to 0.1 ns of it back. On
+# extracted wires the session keeps its parasitics, and the new chains' short nets go without. Given a setup margin,
+# a chain is held to the setup slack of the paths that its feeders launch, less that margin: a feeder such as
+# bist_active reaches every memory and launches paths across the chip. Returns the feeders delayed.
+proc lead_macros {slow_lead fast_lead ratio {estimate 1} {setup_keep ""}} {
+  set delayed {}
+
+  # Name new cells on from the last delay cell
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp {^(clock_delay|memory_lead)_(\d+)$} [$inst getName] -> - index] && $index >= $::delay_count} {
+      set ::delay_count [expr {$index + 1}]
+    }
+  }
   foreach round {1 2} {
     sta::worst_slack_cmd max
     set shortfalls [dict create]
@@ -104,9 +116,59 @@ proc lead_macros {slow_lead fast_lead ratio} {
       }
     }
     dict for {net iterms} $groups {
-      insert_delay $iterms [dict get $shortfalls $net] sg13g2_buf_2 "" memory_lead
+      set delay [dict get $shortfalls $net]
+
+      # Hold back a delay that the feeders' own paths cannot carry
+      if {$setup_keep ne ""} {
+        set cells [lmap iterm $iterms {get_cells [[$iterm getInst] getName]}]
+        set path [lindex [find_timing_paths -from $cells -path_delay max -group_path_count 1] 0]
+        if {$path ne "" && [get_property $path slack] - $setup_keep < $delay} {
+          set delay [expr {[get_property $path slack] - $setup_keep}]
+          puts [format "macro clock: %s held to %.3f ns of delay by its setup" [$net getName] $delay]
+          if {$delay <= $::balance_tolerance} {
+            continue
+          }
+        }
+      }
+      set last [expr {[llength $iterms] >= 3 ? "sg13g2_buf_4" : "sg13g2_buf_2"}]
+      insert_delay $iterms $delay $last "" memory_lead
+      foreach iterm $iterms {
+        if {[[$iterm getInst] getName] ni $delayed} {
+          lappend delayed [[$iterm getInst] getName]
+        }
+      }
     }
-    estimate_parasitics -placement
+    if {$estimate} {
+      estimate_parasitics -placement
+    }
     puts "macro clock: round $round, feeders delayed on [dict size $groups] nets"
   }
+  return $delayed
+}
+
+# Report the setup of every path that a delayed feeder launches
+# A feeder such as the sample buffer's frame_busy launches paths across the chip, which lose what its clock gains.
+proc report_feeder_setup {feeders file} {
+  set handle [open $file w]
+  puts $handle [format "%-60s %9s" feeder setup_ns]
+  set worst ""
+  foreach name [lsort $feeders] {
+    set path [lindex [find_timing_paths -from [get_cells $name] -path_delay max -group_path_count 1] 0]
+    if {$path eq ""} {
+      puts $handle [format "%-60s %9s" $name unconstrained]
+      continue
+    }
+    set slack [get_property $path slack]
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
+    }
+    puts $handle [format "%-60s %9.3f" $name $slack]
+  }
+  if {$worst eq ""} {
+    puts $handle "no delayed feeder"
+  } else {
+    puts $handle [format "%d delayed feeders, worst setup %.3f ns" [llength $feeders] $worst]
+  }
+  close $handle
+  puts "macro clock: [exec tail -1 $file]"
 }
