@@ -337,6 +337,6 @@ Not signed off, or only estimated
 - The keep-out square is empty in every check that ran. The merged chip with the analog layout is not checked.
 - No test patterns and no fault coverage are part of the hand-off. ``scripts/scan_shift.py`` shows that every chain shifts, not what the patterns detect.
 - Sign-off's antenna check passes, and the stricter copy of the kit's antenna deck described in sign-off's help on closing found no violation on the GDS of *Twelfth full pass* (*Release 1.1*).
-- The flow repeats on one machine: two runs gave the same netlist and the same scan, clock tree and repair databases for commit e48a694 (*Twelfth full pass*). A rebuild on another machine has not been tried since synthesis sorts its netlist.
+- The flow repeats across machines: a clean ``make signoff`` of a375e2b on another machine, at another path, gave the same checksums as *Twelfth full pass* for all 32 stage files, from the synthesized netlist to the GDS, and ended SIGNOFF PASS (*Twelfth full pass*, section *Rebuilds*).
 - The Liberty views are timing models written by OpenSTA from the final netlist and parasitics. Their output delays carry neither the constraints' 1.05 derate nor the shortest path, so the fast model's clock-to-output is later than the chip's earliest (2.60 ns against 2.16 ns for ``spi_miso`` at 10 pF) and is optimistic for hold at the next level. The message port (``msg_clk``, ``msg_data``, ``msg_valid``, ``msg_ready``) has no arcs, because its clocks are generated inside the chip, and ``scan_en`` and ``test_mode`` have none in ``func``. Time the message port from *Dongola interface* and section *Message port timing*.
 - The RC corners of the SPEF views are one nominal extraction, with capacitance scaled by 1.12 for max and 0.88 for min (``flow/views_spef.tcl``).

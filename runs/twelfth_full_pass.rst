@@ -227,7 +227,14 @@ Own scripts
 
 ``make stage-checksums`` wrote the checksums of this build, now ``runs/stage_checksums.csv``. Its comparison with the table then committed, which was *Tenth full pass*'s, reported a difference from synthesis on, as expected since synthesis sorts its netlist (607cf70). The synthesized netlist has the same bytes as *Eleventh full pass*'s.
 
+Rebuilds
+--------
+
+After the release, a clean ``make signoff`` of a375e2b (release 1.1 with documents only added) ran on another machine, in a fresh clone at another path beside the project's usual place and with an empty build folder. The flow took 60 minutes, and ``make stage-checksums`` printed ``SAME as runs/stage_checksums.csv, 32 files``, from the synthesized netlist to the GDS and the final timing reports. Sign-off ended SIGNOFF PASS with 29 checks and the lock at 3 of 3. It is the first rebuild on another machine since synthesis began sorting its netlist (607cf70), and it shows that the flow repeats there byte for byte.
+
+a375e2b was then built once more in the project's usual place, with an empty build folder, from synthesis to the final timing check. ``make stage-checksums`` reported 31 of the 32 files the same. The global route database differed in its bytes at the same size, while the routed database, every repair, the GDS and the final timing reports were the same as this run's. The cause of that one difference was not read. ``signoff run --only clocks`` on that build gave the same clock slew as this run (148.485 ps at ``u_decoder.u_sync.entries[892]``).
+
 Not run
 -------
 
-No rebuild on another machine was made. The hand-off views, the regenerated tables, the stricter antenna deck and ``signoff run --release`` ran on this build afterwards and are recorded in *Release 1.1*.
+The hand-off views, the regenerated tables, the stricter antenna deck and ``signoff run --release`` ran on this build afterwards and are recorded in *Release 1.1*.

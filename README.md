@@ -71,7 +71,7 @@ Open:
 
 - Two margins of release 1.1 are thin, though they pass: the clock slew at typical is 148.5 ps against 150 ps at `u_decoder.u_sync.entries[892]`, behind a drive-8 leaf buffer of the tree builder whose four registers span about 290 um, and `msg_data` is held 0.063 ns after `msg_clk` at its pad at the fast corner (0.362 ns in 1.0), 13 ps over the constraints' output hold. The cause, read from sign-off's hold reports after the release (*Twelfth full pass*, section *Message port hold at the fast corner*): the gate placement stage groups the `msg_clk` pad with the ungated message registers, so the tree builder gives the pad two tree levels of its own and the clock reaches it 0.198 ns later after the split than in 1.0, while the output registers' shorter gated branch takes 0.108 ns off the data side. Keeping the pad out of the register groups, with one buffer from the mux as in 1.0, would give back about 0.2 ns; it needs a full run and a release of its own and was not made.
 - The memory leads that the clock tree stage sets (at least 0.75 ns slow and 0.35 ns fast there) shrink on routed wires to 0.289 and 0.021 ns at sample bank 3, because the memories' clocks come out later than the placement estimate. Nothing after the clock tree stage holds the lead. The hold repair still needed fewer buffers on memory inputs than in 1.0 (81 on 89 pins against 114 on 117).
-- Another machine's rebuild of 5c0b43e gave a netlist of the same size and statistics with other bytes. Here a longer checkout path or 3 kB more environment gave another netlist too (nets of the channel manager renumbered), because Yosys's `splitnets` adds wires in memory-address order, which `setarch -R` does not fix. Synthesis now sorts each module before numbering its nets (607cf70): 14 runs over two checkout paths, several environments and randomization on or off gave one netlist, proved equivalent to the old one. The other machine's netlist itself was not available, so it is not shown that this was its cause, and no rebuild on another machine has been made since.
+- Netlist repeatability is closed. A clean `make signoff` of a375e2b on another machine, in a fresh clone at another path with an empty build folder, took 60 minutes for the flow, printed `SAME as runs/stage_checksums.csv, 32 files` from the synthesized netlist to the GDS and the final timing reports, and ended SIGNOFF PASS with 29 checks and the lock at 3 of 3 (*Twelfth full pass*, section *Rebuilds*). It is the first rebuild on another machine since synthesis began sorting its netlist (607cf70).
 - Sign-off's mutants check still lists the same five survivors, because it runs the chip testbench on a flat netlist that a bench cannot reach into. Three are killed in unit benches (`counter`, `sync`), one by the BIST unit bench's faulty memory case, and the multiplier step count is proved equivalent by `make formal`. The proof covers the invariant that makes it equivalent, and a direct miter of the unit against the mutant did not finish in 25 minutes.
 - `duplicates --change` on the scripts of release 1.0 listed 25 pairs of short runs of the same shape, mostly the process and database wrappers of the newer scripts, and they are left as written. Since then the naming helpers of four generators are one module (`scripts/checkout_names.py`), and `duplicates --change --base 5c0b43e` still lists the buffer insertion that `flow/gate_placement.tcl` writes out in its branch, group and memory clock procedures, which were left as they are while the clean runs built from them. `duplicates --change --base 68a8fc6` lists one more pair: the last repair's new buffering of slow memory inputs repeats the walk over memory input pins of the upsizing just above it in `flow/eco_final.tcl` (e48a694); it is left as written, because release 1.1 was built from it.
 - The Liberty views carry no output derate and no arcs on the message port. The message port's timing is given as a table in *Dongola integration* instead, from sign-off's timing of release 1.1.
@@ -93,7 +93,7 @@ Open:
 | `make own-checks` | scan shift, reset X-check, clock gating, power ratios, the floorplan check, the clock tree report and the band density report on the final database |
 | `make signoff` | rebuilds from synthesis to GDS, then runs the final timing check, the stage checksums, every signoff check with `--record` and the project's own scripts; took 127 minutes on this machine in *Twelfth full pass* |
 | `make views` | the hand-off views (GDS, LEF, Liberty at three corners, netlists with and without supplies, SPEF at three RC corners, SDC for each mode) into `build/views/`, each read back |
-| `make pad-order`, `make power-tables`, `make message-timing` | regenerate `doc/pad_order.rst`, `doc/power.rst` and `doc/message_timing.rst` from a finished build |
+| `make pad-order`, `make power-tables`, `make message-timing`, `make spare-map` | regenerate `doc/pad_order.rst`, `doc/power.rst`, `doc/message_timing.rst` and `doc/spare_map.rst` from a finished build |
 | `make clock-tree`, `make clock-paths` | the clock tree report on the final database (`CLOCK_TREE_OPTIONS=--placement` for an unrouted one), and the clock path tables on the clock tree stage's database |
 | `make cases` | regenerates `tests/cases/` from the reference model |
 
