@@ -13,7 +13,7 @@ proc buffered_loads {net} {
         continue
       }
       set inst [$iterm getInst]
-      if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+      if {[string match sg13g2_buf_* [[$inst getMaster] getName]] && [[$inst findITerm X] getNet] ne "NULL"} {
         lappend buffers $inst
         lappend nets [[$inst findITerm X] getNet]
       } else {
@@ -87,11 +87,13 @@ proc build_tree {net loads name} {
 # and sign-off found the datapath reset 0.68 ns late for recovery at the sample buffer's collars. Each net whose
 # buffers reach at least the given number of reset pins loses those buffers and gets a tree of its own. Delay cells
 # that hold repair put on a branch stay as loads.
+# Spare cells start no tree, and a spare buffer, whose output is open, counts as a plain load.
 proc rebuild_reset_trees {least} {
   set block [ord::get_db_block]
   set roots {}
   foreach inst [$block getInsts] {
-    if {[string match sg13g2_buf_* [[$inst getMaster] getName]] || ![[$inst getMaster] isCore]} {
+    if {[string match sg13g2_buf_* [[$inst getMaster] getName]] || ![[$inst getMaster] isCore]
+        || [string match spare_* [$inst getName]]} {
       continue
     }
     foreach output [$inst getITerms] {
