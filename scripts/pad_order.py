@@ -3,10 +3,9 @@
 
 import argparse
 import os
-import shutil
-import subprocess
 import sys
 
+import openroad_python
 from checkout_names import NamingFailure, checkout_name, commit_name, fingerprint
 
 PADS = 75
@@ -31,31 +30,7 @@ def say(message):
 
 
 def relaunch():
-    # Run again inside OpenROAD's Python, which holds the database reader.
-    if os.environ.get("PAD_ORDER_RELAUNCHED"):
-        say("FAIL, OpenROAD's Python has no odb module")
-        sys.exit(2)
-    openroad = shutil.which("openroad")
-    if openroad is None:
-        say("FAIL, openroad not found")
-        sys.exit(2)
-    environment = dict(os.environ, PAD_ORDER_RELAUNCHED="1")
-    command = [openroad, "-python", "-no_splash", "-exit", "-threads", str(THREADS), os.path.abspath(__file__)]
-    process = subprocess.Popen(command + sys.argv[1:], env=environment, stdout=subprocess.PIPE,
-                               stderr=subprocess.STDOUT, text=True)
-    passed = False
-    for line in process.stdout:
-        print(line, end="", flush=True)
-        passed = passed or line.strip() == "pad_order: PASS"
-    process.wait()
-
-    # Trust only the closing line, since OpenROAD can end with 0 without running the script.
-    if process.returncode != 0:
-        sys.exit(process.returncode if process.returncode > 0 else 2)
-    if not passed:
-        say("FAIL, OpenROAD ended without a result")
-        sys.exit(2)
-    sys.exit(0)
+    openroad_python.relaunch("pad_order", __file__, THREADS)
 
 
 def read_block(odb, path):

@@ -4,8 +4,6 @@
 import argparse
 import os
 import re
-import shutil
-import subprocess
 import sys
 from collections import Counter, defaultdict
 
@@ -13,6 +11,7 @@ HERE = os.path.dirname(os.path.abspath(__file__))
 sys.path.insert(0, HERE)
 
 from band_report import PHYSICAL_NAMES, PHYSICAL_TYPES, find_bands  # noqa: E402
+import openroad_python  # noqa: E402
 from checkout_names import NamingFailure, checkout_name, commit_name, fingerprint  # noqa: E402
 from clock_gating import unit_of  # noqa: E402
 
@@ -47,34 +46,7 @@ def say(message):
 
 
 def relaunch():
-    # Run again inside OpenROAD's Python, which holds the database reader
-    if os.environ.get("SPARE_MAP_RELAUNCHED"):
-        say("FAIL, OpenROAD's Python has no odb module")
-        sys.exit(2)
-    openroad = shutil.which("openroad")
-    if openroad is None:
-        say("FAIL, openroad not found")
-        sys.exit(2)
-    environment = dict(os.environ, SPARE_MAP_RELAUNCHED="1")
-    command = [openroad, "-python", "-no_splash", "-exit", "-threads", str(THREADS), os.path.abspath(__file__)]
-    process = subprocess.Popen(command + sys.argv[1:], env=environment, stdout=subprocess.PIPE,
-                               stderr=subprocess.STDOUT, text=True)
-    passed = False
-    for line in process.stdout:
-        print(line, end="", flush=True)
-        passed = passed or line.strip() == "spare_map: PASS"
-    process.wait()
-
-    # Trust only the closing line, since OpenROAD can end with 0 without running the script
-    if process.returncode < 0:
-        say(f"FAIL, OpenROAD stopped on signal {-process.returncode}, on an unreadable database or in the script")
-        sys.exit(2)
-    if process.returncode != 0:
-        sys.exit(process.returncode)
-    if not passed:
-        say("FAIL, OpenROAD ended without a result")
-        sys.exit(2)
-    sys.exit(0)
+    openroad_python.relaunch("spare_map", __file__, THREADS)
 
 
 def read_block(odb, path):
