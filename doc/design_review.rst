@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in it and who worked concrete cases through it. Each row gives the failing case, its severity, the change that answers it and the test or run that covers it. Rows 1 to 16 are the findings of the first review. Rows 17 to 22 come from a second reading of the plan and the requirements, and were settled in the specification before the RTL was written. Row 23 was found when the first lanes were synthesized, and changes the detector's structure. Rows 24 to 27 are the review of the clock tree plan of release 1.1 (*Dongola implementation*, section *Clock structure*) before it was taken up, and the rows after them come from a second reviewer who worked concrete cases through that plan on a clock tree stage database before its first full run.
+The plan was reviewed before design work by reviewers who had no part in it and who worked concrete cases through it. Each row gives the failing case, its severity, the change that answers it and the test or run that covers it. Rows 1 to 16 are the findings of the first review. Rows 17 to 22 come from a second reading of the plan and the requirements, and were settled in the specification before the RTL was written. Row 23 was found when the first lanes were synthesized, and changes the detector's structure. Rows 24 to 27 are the review of the clock tree plan of release 1.1 (*Dongola implementation*, section *Clock structure*) before it was taken up, and rows 28 to 39 come from a second reviewer who worked concrete cases through that plan on a clock tree stage database before its first full run. Rows 40 to 44 are the review of the spare cell and margin plan of release 1.2, read against the flow of release 1.1 and its run records before any design work.
 
 Bench runs are named as in ``design.json``, and flow and sign-off runs by the title of their run record. Where no run has yet shown a case answered, the row says so and gives the reason.
 
@@ -209,3 +209,28 @@ Bench runs are named as in ``design.json``, and flow and sign-off runs by the ti
      - moderate
      - Lead chains are named ``memory_lead_*``, which the test clock and lockup walks do not climb, and the last repair's two moves are gone. Their cause is answered at the clock tree stage instead (the sample register stays early).
      - The first and last repairs' logs and the lead table after the last repair (*Eleventh full pass*; *Twelfth full pass*, which signed off).
+   * - 40
+     - Spares inserted after global placement reach the scan stage, which stitches every ``sg13g2_sdf*`` cell: each spare flop would get ``scan_en``, a clock tree of its own behind lockup latches, and a clock held low, so the shift simulation finds no chain length. Kept out of the chains, they fail the floorplan check and the shift simulation instead, which count every ``sg13g2_sdf*`` cell.
+     - serious
+     - Spares go in at the end of the scan stage, after stitching and before the tree. The scan stage, the floorplan check, the shift simulation and the clock gating script leave out ``spare_*`` and print how many they left out.
+     - The scan stage's log (``skipped 0 spare cells``, chains of 1,641, 1,641, 1,640 and 1,640 flops, 43 lockup latches) and ``make own-checks`` on the final database, where the floorplan check, the shift simulation and the clock gating script each left out 1,462 spare cells and passed (*Thirteenth full pass*).
+   * - 41
+     - A 150 um grid misses bands 1 and 3, whose cell rows are 128.8 and 58.8 um high. A change in the traceback or the timebase would then reach spares about 470 um away across a memory row that blocks Metal1 to Metal4.
+     - serious
+     - One row of groups along the middle of bands 1 and 3, a grid in band 2 and the open east end, and a group beside any unit's register left more than 180 um from one. The stage prints the groups in each band.
+     - The spare stage's log and ``make spare-map`` on the final database: every band holds groups (13, 39, 11 and 23 by the stage's rows), and the farthest register of any unit is 179.5 um from a complete group (*Thirteenth full pass*).
+   * - 42
+     - The first repair's repeater threshold, 0.16 ns at the slow corner, was said to stand for 150 ps at typical, so every leaf under 300 um could sit just under the limit, and 148.5 ps would be the rule's ordinary outcome. Fixed spare groups can also push tree buffers and dummy loads further away.
+     - serious
+     - Measured on a rebuild of release 1.1, the threshold stands for about 117 ps (ratio 0.73), and the 148.5 ps leaf was at 0.075 ns when the first repair judged it: that repair's own routing then detoured its wire from 0.056 to 0.181 pF. The second repair repeats, by slew alone, every clock net with a sink over 0.19 ns (140 ps at typical), in groups that span at most 100 um.
+     - Sign-off's clock slew at typical, 117.3 ps with no clock pin over 130 ps; mean ``clk`` arrival 3.281 ns and clock power 7.58 mW (*Thirteenth full pass*). The second repair found no net over 0.19 ns in that run, so its new step did not act there.
+   * - 43
+     - A lead restored in the first repair is taken back by the second, which makes every ``memory_lead_*`` chain's last drive-2 buffer a drive-4, and by routing after it. Aimed at 0.2 ns fast, sample bank 3 needs about 0.45 ns of slow-corner delay on feeders such as ``frame_busy``, whose paths across the chip then lose that much setup.
+     - serious
+     - The first repair sets 0.75 and 0.35 ns again on its extracted wires, holding each chain to its feeders' setup slack less 0.3 ns, and reports every delayed feeder's setup. Lead chains are built with their final drive, and the second repair leaves them alone.
+     - Not met. ``make clock-tree`` on the final database gives +0.255 ns slow and -0.010 ns fast at sample bank 3, because the first repair judged the leads before its own repeater's wire onto the sample buffer's root gate was extracted; the first repair's report of delayed feeders gives +1.304 ns of setup at worst, and sign-off's register setup is +0.1505 ns (*Thirteenth full pass*, section *Margins*; ``signoff/pending``).
+   * - 44
+     - Spares made fixed with dont_touch on every cell would stop the tree builder on the spare flops (ODB-0370).
+     - moderate
+     - Spares are placed FIRM. The gates and tie cells are dont_touch, and the flop is not.
+     - The clock tree stage completes, and ``make spare-map`` finds all 86 groups complete on the final database, 1,462 cells as inserted (*Thirteenth full pass*).

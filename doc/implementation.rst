@@ -347,7 +347,7 @@ Setup uncertainty is 3% of each period and hold uncertainty 50 ps. Cell and net 
 Gating levels and the tree
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Every unit clock is gated in three levels, as *Dongola specification*, section *Units and connections*, describes: a root gate for each unit, a gate for each lane or engine, and a gate for each pipeline stage. The gates are ``sg13g2_slgcp_1`` cells, and 98.5% of flops sit behind at least one (*Tenth full pass*). The flops outside them are the root gates' enable registers, the reset and crossing synchronizers, the requests between units, the SPI bit counter and the message port's valid and write pointer on the divided clock (*Own sign-off checks*). The registers sit under 0, 1, 2 and 3 gates in the numbers 77, 581, 3,444 and 2,370, or 2.25 gates on average. A memory's clock comes through its own bank or read gate, and so through fewer gates than the registers that feed it.
+Every unit clock is gated in three levels, as *Dongola specification*, section *Units and connections*, describes: a root gate for each unit, a gate for each lane or engine, and a gate for each pipeline stage. The gates are ``sg13g2_slgcp_1`` cells, and 98.5% of flops sit behind at least one (*Thirteenth full pass*, without the 86 spare flops, whose clocks are tied low). The flops outside them are the root gates' enable registers, the reset and crossing synchronizers, the requests between units, the SPI bit counter and the message port's valid and write pointer on the divided clock (*Own sign-off checks*). The registers sit under 0, 1, 2 and 3 gates in the numbers 97, 661, 3,437 and 2,367, or 2.23 gates on average (*Thirteenth full pass*). A memory's clock comes through its own bank or read gate, and so through fewer gates than the registers that feed it.
 
 A root gate's clock arrives early, near the top of the tree, while the flop that drives its enable sits at the full insertion delay of the registers. The enable therefore has only a period less that difference to settle, so most enables come straight from a flop. The interrupt status gate of ``u_registers`` is the exception: its enable passes eleven cells from ``u_message``'s event kind, and it kept 1.34 ns of gating setup on a clock tree stage database of the new tree. Sign-off times this gating check like any setup path.
 
@@ -401,7 +401,7 @@ A delay chain is built from the longest cells down, at their slow-corner delays 
 
 The balance cells are counted together: the chains of this step, the memory lead chains below, the message divider's chain and the test muxes' chains, whatever their names (``make clock-tree`` counts every delay cell on a clock path). The aim is about 250 chains of two cells, and at most 1,000 cells in all, against 4,676 in 1.0.
 
-The repair stages on extracted wires then change the tree in three ways. In the first repair, a clock net that reaches a sink more than 150 um from its driver, and whose worst sink has more than 0.16 ns of slew at the slow corner on the routed wires, or which reaches a sink more than 300 um away or a lockup latch more than 150 um away, gets a drive-8 repeater for every group of at most eight of its sinks, near ones included, so that the net's sinks keep their balance. The slew condition is new with this tree: its last level now reaches sinks up to 300 um away by design, and distance alone put repeaters on 531 nets and 0.37 ns on the mean arrival, while only 100 of 6,623 clock pins had more than 0.15 ns of slew. The second repair makes the drive-2 buffers that end a delay chain at three or more clock pins, or at a memory, drive-4 buffers, which keeps the clock slew at typical under 150 ps. In 1.0 the last repair also moved two groups of registers off the balance, because the balance had clocked the product registers of lanes 1 to 3 about 1.1 ns before the detector's sample register that feeds them through the mixer (*Ninth full pass*): it took one buffer out of the sample register's delay chain and put three buffers behind each product gate. In the new tree the sample register and the product registers arrive within 0.1 ns of each other at the clock tree stage, and the sample register has no delay chain, so both moves are gone.
+The repair stages on extracted wires then change the tree in three ways. In the first repair, a clock net that reaches a sink more than 150 um from its driver, and whose worst sink has more than 0.16 ns of slew at the slow corner on the routed wires, or which reaches a sink more than 300 um away or a lockup latch more than 150 um away, gets a drive-8 repeater for every group of at most eight of its sinks, near ones included, so that the net's sinks keep their balance. The slew condition is new with this tree: its last level now reaches sinks up to 300 um away by design, and distance alone put repeaters on 531 nets and 0.37 ns on the mean arrival, while only 100 of 6,623 clock pins had more than 0.15 ns of slew. The 0.16 ns at the slow corner is about 117 ps at typical, by the ratio of 0.73 that release 1.1's worst pin gives (0.203 ns in the flow's extraction against sign-off's 148.5 ps). That pin's leaf was at 0.075 ns when the first repair judged it, and the first repair's own routing then detoured its wire from 0.056 to 0.181 pF. The second repair therefore judges every clock net again on the first repair's wires, by slew alone: a net with a sink over 0.19 ns at the slow corner, which stands for 140 ps at typical by the same ratio, gets the same repeaters, in groups that span at most 100 um. The second repair also makes the drive-2 buffers that end a balance chain at three or more clock pins, or at a memory, drive-4 buffers, which keeps the clock slew at typical under 150 ps. In 1.0 the last repair also moved two groups of registers off the balance, because the balance had clocked the product registers of lanes 1 to 3 about 1.1 ns before the detector's sample register that feeds them through the mixer (*Ninth full pass*): it took one buffer out of the sample register's delay chain and put three buffers behind each product gate. In the new tree the sample register and the product registers arrive within 0.1 ns of each other at the clock tree stage, and the sample register has no delay chain, so both moves are gone.
 
 Memory branch
 ~~~~~~~~~~~~~
@@ -448,12 +448,14 @@ The macro clock step measures, for each memory, the latency of its clock and of 
    * - inputs, setup
      - period less the lead, 7.76 ns at most, against paths of under 3 ns
 
+The lead set at the clock tree stage does not survive routing by itself. In release 1.1 it fell to 0.289 ns slow and 0.021 ns fast at sample bank 3 on the final wires, where ``u_sample_buffer.frame_busy`` had become the earliest feeder, and the hold repair put buffers on 81 memory input pins. The first repair therefore measures every lead again on its extracted wires, after its clock repeaters, and sets 0.75 and 0.35 ns again with more ``memory_lead_*`` chains. A delayed feeder launches its own paths later by as much, and some feeders reach across the chip (``u_bist.bist_active`` feeds every memory), so each chain is held to the setup slack of the paths that its feeders launch, less 0.3 ns for the later repairs and the 0.1 ns that ``make final-timing`` holds. The stage writes the setup of every delayed feeder to ``build/eco/lead_feeders.rpt``. A lead chain that clocks three or more feeders ends in a ``sg13g2_buf_4`` when it is built, and the second repair, which once made those ends drive-4 after the lead was set and so took part of it back, no longer touches them.
+
 The 512x64 memories read in 6.48 ns, the two-port bin banks in 5.32 ns and the channel state in 5.22 ns. The BIST clock pins take the same gated clock as the functional ones. The fast corner is checked by sign-off's hold check in every mode and by the memory lead table of ``make clock-tree``, which gives each memory port's lead against its earliest feeder at both corners.
 
 Message clock
 ~~~~~~~~~~~~~
 
-``msg_clk`` is ``clk`` divided by four in ``u_clkrst``. A two-bit counter makes it, and ``u_msg_clock_buffer`` (``sg13g2_buf_8``) buffers it. The generated clock ``msg_clk_div`` is defined on that buffer's output, because the tree builder fails on a clock defined at a register output. The clock then passes the message test clock mux to the message port's output registers and to the ``msg_clk`` pad, where the generated clock ``msg_clk`` is defined. The forwarded clock and its data leave through the same 16 mA pad type, so the board sees them with matched pad delays. The port budgets are those of *Dongola interface*, section *Pins*, with the outputs valid 15 ns before the next rising edge of ``msg_clk`` and ``msg_ready`` 15 ns after it.
+``msg_clk`` is ``clk`` divided by four in ``u_clkrst``. A two-bit counter makes it, and ``u_msg_clock_buffer`` (``sg13g2_buf_8``) buffers it. The generated clock ``msg_clk_div`` is defined on that buffer's output, because the tree builder fails on a clock defined at a register output. The clock then passes the message test clock mux to the message port's output registers and to the ``msg_clk`` pad, where the generated clock ``msg_clk`` is defined. The pad hangs from one ``sg13g2_buf_8`` (``clock_pad_0``) beside the mux, on a net that the tree builder leaves alone. In release 1.1 the gate placement stage counted the pad as a register and put it in one group with the ungated message registers, so the tree builder gave it two levels of its own on the way to the east edge, and the fast-corner output hold of ``msg_data`` fell from 0.362 ns after ``msg_clk`` to 0.063 ns (*Twelfth full pass*, section *Message port hold at the fast corner*). The forwarded clock and its data leave through the same 16 mA pad type, so the board sees them with matched pad delays. The port budgets are those of *Dongola interface*, section *Pins*, with the outputs valid 15 ns before the next rising edge of ``msg_clk`` and ``msg_ready`` 15 ns after it.
 
 The divider register does not count among the registers whose latencies set the balance target, but it sits on the tree of the ungated registers and is delayed with them. A last step would delay its clock pin further if the registers of ``msg_clk_div``, which lie behind its clock-to-output, the buffer and the mux, arrived before the ``clk`` target. They arrive after it: one corner at a time, about 1.6 ns after the mean ``clk`` register at the slow corner on a clock tree stage database of the new tree, against about 2.6 ns in 1.0. The flow's sessions load both corners at once, where ``msg_clk_div`` takes the slow corner's latency up to its divider at the fast corner too, which misstates its latency and shows hold misses of several nanoseconds that do not exist. Hold repair in the flow therefore leaves out ``msg_clk_div`` and the message ports, and the hold of that domain rests on fixed delay cells and on sign-off, which times one corner at a time:
 
@@ -565,7 +567,7 @@ Chains
 
 Synthesis maps every flop to a scan flop (``sg13g2_sdfrbpq_1``), and the scan stage stitches them after placement into four chains between the ``scan_in[3:0]`` and ``scan_out[3:0]`` pads on the north edge. ``scan_en`` reaches the scan enable of every flop through the buffers that the stage's design repair adds. With ``test_mode`` high every clock gate is open, every register runs on ``clk`` and every reset follows ``rst_n``.
 
-.. list-table:: Chains in *Tenth full pass*
+.. list-table:: Chains in *Thirteenth full pass*
    :header-rows: 1
 
    * - chain
@@ -581,7 +583,7 @@ Synthesis maps every flop to a scan flop (``sg13g2_sdfrbpq_1``), and the scan st
    * - all
      - 6,562
 
-The chains are balanced within one flop, and a full load or unload takes 1,641 shift cycles, 65.6 us at 25 MHz. The scan shift simulation (``make scan-shift``) shifts random bits through every chain of the final database and finds each bit at its ``scan_out`` after the chain's length. It passed in *Tenth full pass*.
+The chains are balanced within one flop, and a full load or unload takes 1,641 shift cycles, 65.6 us at 25 MHz. The scan shift simulation (``make scan-shift``) shifts random bits through every chain of the final database and finds each bit at its ``scan_out`` after the chain's length. It passed in *Thirteenth full pass*.
 
 Stitching order
 ~~~~~~~~~~~~~~~
@@ -631,3 +633,105 @@ The tester compares ``msg_clk`` in shift only. In ``capture`` the constraints bo
 A capture output launched by an earlier capture edge is never compared, and the first shift edge comes at least 40 ns after the last capture edge, so an output launched by the last capture edge is read once, 15 ns after its launch. This is the written reason for the two-cycle path, whose hold check stays at the launching edge. A strobe one capture period after each edge does not fit, because over the corners the outputs settle between 3.7 and 12.5 ns after the ``clk`` pin's edge.
 
 ``rst_n`` and ``pps`` stay asynchronous in every mode and are bounded to one core period up to their first register, with no hold check. In operation each ``scan_in`` reaches only the unselected input of its first flop, and each ``scan_out`` shows the last flop of its chain to nothing outside. Both are bounded to one core period in ``func`` and ``bist``, with no hold check, and the tester's budgets for them hold in ``shift`` and ``capture``.
+
+Spare cells
+-----------
+
+Groups
+~~~~~~
+
+The base layers carry spare cells, so that a later functional change can be made in metal only. They are placed in groups of 13 gates, and every input of a group is held by one of four tie cells placed among the gates. The gates' outputs are left open. A group is two cell rows high, 33.12 um wide and 7.56 um high, with the tie cells next to the gates they hold.
+
+.. list-table:: Contents of a group
+   :header-rows: 1
+
+   * - kind
+     - cell
+     - count
+     - inputs held by
+   * - ``inv``
+     - ``sg13g2_inv_2``
+     - 2
+     - ``tielo0``
+   * - ``nand``
+     - ``sg13g2_nand2_1``
+     - 2
+     - ``tielo0``
+   * - ``nor``
+     - ``sg13g2_nor2_1``
+     - 2
+     - ``tielo0`` (``nor0``), ``tielo1`` (``nor1``)
+   * - ``a21oi``
+     - ``sg13g2_a21oi_1``
+     - 1
+     - ``tielo1``
+   * - ``o21ai``
+     - ``sg13g2_o21ai_1``
+     - 1
+     - ``tielo1``
+   * - ``mux``
+     - ``sg13g2_mux2_1``
+     - 1
+     - ``tiehi0``
+   * - ``xor``
+     - ``sg13g2_xor2_1``
+     - 1
+     - ``tiehi0``
+   * - ``buf``
+     - ``sg13g2_buf_4``
+     - 1
+     - ``tiehi0``
+   * - ``dly``
+     - ``sg13g2_dlygate4sd3_1``
+     - 1
+     - ``tiehi0``
+   * - ``flop``
+     - ``sg13g2_sdfrbpq_1``
+     - 1
+     - ``tielo2``
+   * - ``tielo``, ``tiehi``
+     - ``sg13g2_tielo``, ``sg13g2_tiehi``
+     - 3, 1
+     -
+
+Every cell is named ``spare_<column>_<row>_<kind><n>``, for example ``spare_4_3_nand1`` or ``spare_4_3_tielo2``. The 13 gates take 188.70 um2 by their LEF sizes and the tie cells 29.03 um2, so a group takes 217.73 um2. The 28 gate inputs need four tie cells, because no tie cell may hold more than eight pins. The tie high cell gives every group both levels, so that a change can hold the spare input of a gate at either level with one short wire. The flop's clock is tied low, so the tree builder and the balance never see it, and its reset is held low too, so that it never shows an unknown output in simulation.
+
+Placement
+~~~~~~~~~
+
+The spare stage (``flow/spares.tcl``) runs in ``make scan`` after the chains are stitched, and it writes ``build/scan/dongola.odb`` from the stitched ``build/scan/stitched.odb``. It finds the bands and the open east end from the macro rows and blockages, and places groups on 13 columns across the core, 155.85 um apart:
+
+* Bands 1 and 3 have 128.8 and 58.8 um of cell rows, less than one step, so each gets one row of groups along its middle.
+* Band 2 gets three rows of groups about 180 um apart.
+* Beside the macro rows, only the open east end has room. The back-to-back rows M1 and M2 get two rows of groups, and rows S and N one.
+* A group never touches a macro, a halo blockage or the keep-out square.
+* A unit whose farthest register is more than 180 um from a group then gets one more group beside that register. The limit is 200 um, measured in x plus y from a register to the middle of a complete group, and the margin leaves room for the moves of later stages. Added groups take row numbers after those of the grid.
+
+The spare cells are placed FIRM, so no later stage moves them, and detailed placement then makes room for them. The gates and tie cells are dont_touch. The flop is not, because the tree builder stops on a dont_touch flop (ODB-0370). The stage fails if the spares take more than 2.5% of the standard-cell area, if any input is left open, or if a unit has a register more than 200 um from a group. It prints the groups in each band, the area and its share, and each unit's largest distance to ``build/scan/spares.log``.
+
+The scan stage, the floorplan check, the scan shift simulation and the clock gating script leave out every cell whose name starts with ``spare_``, and each prints how many it left out. The chains and their 43 lockup latches are the same as without spares. The clock gating script gives the gated share both without the spare flops, which is the figure that is judged, and with them, where they count as ungated. The spares' leakage is in the power figures.
+
+.. list-table:: Spare groups in *Thirteenth full pass*, by the spare stage's rows
+   :header-rows: 1
+
+   * - band
+     - groups
+   * - 1
+     - 13
+   * - 2
+     - 39
+   * - 3
+     - 11
+   * - east end
+     - 23
+   * - all
+     - 86, with 1,462 cells and 18,725 um2, 2.03% of the standard-cell area of the final database
+
+Four of the groups were added beside registers that the grid left more than 180 um from a group. The farthest register of any unit is 179.5 um from a complete group on the final database (``u_message``). ``make spare-map`` writes ``doc/spare_map.rst`` from the final database. It sorts the groups into bands by the band limits of ``make band-report``, so a group of the east end that lies level with band 2 or 3 counts there (13, 41, 12 and 20 groups). It lists every group with its band, its centre and whether it is still complete, the cells by kind with their area, and for every unit the largest distance from its registers to a complete group. A group is complete when all 17 of its cells are present and every gate input is still on a tie net. You can point it at another database with ``SPARE_MAP_DB`` and write the map elsewhere with ``SPARE_MAP``.
+
+Taking a spare in an ECO
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Pick complete groups near the logic that changes from ``doc/spare_map.rst``. To take a gate, you cut the tie wire to each input that the change needs and route the new net to that input, then route the gate's output to its loads. An input that the change does not need stays on its tie, or you move it to the other tie cell of the group where the function needs the other level. Clear dont_touch on every cell that you reconnect first, because the database refuses to change the pins of a dont_touch cell (ODB-0370).
+
+A spare flop needs more than its data. Its clock must be connected to a clock net of the unit, its reset to the unit's reset, and its scan enable and scan data to ``scan_en`` and a place in a chain, or the flop stays out of the chains and its register is not tested. The flop then joins a tree that was balanced without it, so its clock arrival must be checked against the registers it talks to before the change is kept.

@@ -28,3 +28,5 @@ eleventh full pass (one clean run),d1078fb,GDS and full sign-off (SIGNOFF FAIL: 
 validation of e48a694 (second and last repairs to GDS from the 5692a02 validation's first repair; signoff --only slack clocks electrical power),e48a694,second repair to GDS and signoff --only slack clocks electrical power (all four PASS),0.000 (latch borrowing; registers +0.107),0.00,+0.013 (met in every mode and corner),,,4105000,38310,clock_structure_trials.rst
 twelfth full pass (one clean run),e48a694,GDS and full sign-off (SIGNOFF PASS; lock compared; own scripts pass),0.000 (latch borrowing; registers +0.107),0.00,+0.013 (met in every mode and corner),0,0,4105000,38310,twelfth_full_pass.rst
 release 1.1 (signoff run --release on the twelfth pass databases),97f6215,full sign-off with release bars (SIGNOFF PASS; lock compared; record 22 of 22),0.000 (latch borrowing; registers +0.107),0.00,+0.013 (met in every mode and corner),0,0,4105000,38310,release_1_1.rst
+trial of 90daaad with fb64608's reset tree step (from release 1.1's placed database; signoff --only clocks slack electrical power),90daaad,GDS and signoff --only clocks slack electrical power (all four PASS); databases and GDS equal to the thirteenth pass's,0.000 (latch borrowing; registers +0.151),0.00,+0.075 (met in every mode and corner),,,4105000,38310,thirteenth_full_pass.rst
+thirteenth full pass (one clean run),fb64608,GDS and full sign-off (SIGNOFF PASS; lock compared; own scripts pass),0.000 (latch borrowing; registers +0.151),0.00,+0.075 (met in every mode and corner),0,0,4105000,38310,thirteenth_full_pass.rst
