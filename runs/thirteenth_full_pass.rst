@@ -117,7 +117,7 @@ Margins
 
 The ``msg_clk`` pad hangs from ``clock_pad_0`` beside the mux, and the output hold is back above the 0.15 ns aimed at.
 
-The second repair judged every clock net again on the first repair's wires and found none with a sink over 0.19 ns at the slow corner, so it added no repeater in this run. The leaf that reached 148.5 ps in release 1.1 was not detoured this time: the spare groups changed the placement, and the worst clock pin is now 117.3 ps. The new step has therefore not yet been seen to act on a real case in a full run.
+The second repair judged every clock net again on the first repair's wires and found none with a sink over 0.19 ns at the slow corner, so it added no repeater in this run. With the spare groups in, the placement and routing differ from release 1.1's, and no leaf came out of the first repair's routing that long: the worst clock pin is now 117.3 ps, at ``u_decoder.u_sync.entries[780]``. The new step has therefore not yet been seen to act on a real case in a full run.
 
 The memory lead misses its target. The first repair delayed 111 feeders in two rounds, the worst of their launched paths at +1.304 ns of setup (``build/eco/lead_feeders.rpt``), and held back one chain whose feeders' paths had only 0.06 ns to spare before its setup repair. It judged the leads after adding its own clock repeaters, whose nets carry no extracted wire in that session. One of them, ``clock_repeat_195``, stands between the ``clk`` trunk and the sample buffer's root gate. On the final wires the repeater and the gate take 0.89 ns where the gate alone took 0.63 ns on the routing stage's wires, and sample bank 3's clock arrives 0.30 ns later than there, while ``frame_busy`` was not delayed further. The lead step saw neither. The hold repair still needed buffers on only 39 memory input pins, none of them on the sample banks. The next attempt should measure the leads in the second repair, which reads the repeaters' wires, or keep repeaters off the nets into the root gates of memory branches. The miss is listed in ``signoff/pending``. This was the first attempt at the target.
 
