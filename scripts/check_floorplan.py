@@ -7,6 +7,10 @@ import shutil
 import subprocess
 import sys
 
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+from spares import block_spares, unused_spares  # noqa: E402
+
 UTILIZATION = 53.0
 UTILIZATION_TOLERANCE = 1.0
 KEEPOUT_SIDE = 300.0
@@ -237,11 +241,14 @@ def check_scan(check, block):
     wanted = ["scan_en", "test_mode"] + [f"scan_in[{bit}]" for bit in range(CHAINS)] + [f"scan_out[{bit}]" for bit in range(CHAINS)]
     missing = [name for name in wanted if name not in ports]
     check.expect(not missing, f"scan ports present{' (missing ' + ', '.join(missing) + ')' if missing else ''}")
-    # Spare flops have their clocks tied low and stay out of the chains
-    spares = [inst for inst in block.getInsts() if inst.getName().startswith("spare_")]
-    print(f"  note  skipped {len(spares)} spare cells")
+    # Unused spare flops have their clocks tied low and stay out of the chains. A spare flop in use must be in one.
+    spares = block_spares(block)
+    unused = unused_spares(spares)
+    print(f"  note  skipped {len(unused)} unused spare cells, {len(spares) - len(unused)} spare cells in use")
+    for name in sorted(set(spares) - unused):
+        print(f"  note  spare cell in use: {name} ({spares[name][0]})")
     flops = [inst for inst in block.getInsts() if inst.getMaster().isCore() and inst.getMaster().isSequential()
-             and not inst.getName().startswith("spare_")]
+             and inst.getName() not in unused]
     plain = [inst.getName() for inst in flops if not inst.getMaster().getName().startswith(
         ("sg13g2_sdf", "sg13g2_slgcp", "sg13g2_lgcp", "sg13g2_dllrq"))]
     scan = [inst for inst in flops if inst.getMaster().getName().startswith("sg13g2_sdf")]

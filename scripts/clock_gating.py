@@ -7,7 +7,7 @@ import re
 import sys
 from collections import Counter, defaultdict
 
-from scan_shift import CannotRun, kit_folder, netlist_from, say
+from scan_shift import CannotRun, netlist_from, output_pins, read_netlist, say, unused_spare_cells
 
 MIN_PERCENT = 90.0
 FLOP = re.compile(r"sg13g2_s?df\w+")
@@ -15,46 +15,6 @@ GATE = re.compile(r"sg13g2_s?lgcp_\d+")
 PASS_THROUGH = re.compile(r"sg13g2_(buf|inv|dlygate)\w*")
 CLOCK_MUX = re.compile(r"sg13g2_mux2_\d+")
 INPUT_PAD = re.compile(r"sg13g2_IOPadIn")
-
-
-def output_pins():
-    # Read each kit cell's outputs from its model
-    kit = kit_folder()
-    outputs = {}
-    for path in [os.path.join(kit, "sg13g2_stdcell", "verilog", "sg13g2_stdcell.v"),
-                 os.path.join(kit, "sg13g2_io", "verilog", "sg13g2_io.v")]:
-        if not os.path.isfile(path):
-            raise CannotRun(f"no kit model {path}")
-        with open(path) as text:
-            for module, body in re.findall(r"^\s*module\s+(\w+)(.*?)\bendmodule\b", text.read(), flags=re.S | re.M):
-                names = set()
-                for declaration in re.findall(r"^\s*output\s+([^;]*);", body, flags=re.M):
-                    names.update(name.strip() for name in re.sub(r"\[[^]]*\]", "", declaration).split(","))
-                outputs[module] = names
-    return outputs
-
-
-def read_netlist(path):
-    # Split the netlist into ports and instances
-    with open(path) as text:
-        netlist = re.sub(r"//[^\n]*", "", text.read())
-    ports = set()
-    for declaration in re.findall(r"^\s*(?:input|output|inout)\s+(?:\[\d+:\d+\]\s*)?([^;]*);", netlist, flags=re.M):
-        ports.update(name.strip() for name in declaration.split(","))
-    if not ports:
-        raise CannotRun(f"no ports in {path}")
-    instances = []
-    statement = re.compile(r"^\s*([A-Za-z_]\w*)\s+(\\\S+|[A-Za-z_]\w*)\s*\((.*?)\)\s*;", flags=re.S | re.M)
-    for master, name, body in statement.findall(netlist):
-        if master in ("module", "input", "output", "inout", "wire", "assign"):
-            continue
-        pins = {pin: net.strip() for pin, net in re.findall(r"\.(\w+)\s*\(([^()]*)\)", body)}
-        instances.append((master, name.lstrip("\\"), pins))
-    if not instances:
-        raise CannotRun(f"no instances in {path}")
-    if re.search(r"^\s*assign\b", netlist, flags=re.M):
-        raise CannotRun(f"{path} has assign statements, which this script does not follow")
-    return ports, instances
 
 
 def unit_of(name):
@@ -121,13 +81,14 @@ def main():
                 traced[passed] = (gates + list(reversed(path[depth:])), root)
             return traced[seen[0][0]] if seen else (gates, root)
 
-        # Set the spare cells apart
-        # Spare flops have their clocks tied low and count as ungated. The share is judged without them.
-        spares = [(master, name) for master, name, pins in instances if name.startswith("spare_")]
-        spare_flops = [name for master, name in spares if FLOP.fullmatch(master)]
-        say(f"skipped {len(spares)} spare cells, {len(spare_flops)} of them flops")
-        flops = [(name, pins) for master, name, pins in instances
-                 if FLOP.fullmatch(master) and not name.startswith("spare_")]
+        # Set the unused spare cells apart
+        # Unused spare flops have their clocks tied low and count as ungated. The share is judged without them, and a
+        # spare flop in use counts as any other flop.
+        spares, unused = unused_spare_cells(instances, ports, outputs)
+        spare_flops = [name for name in unused if FLOP.fullmatch(spares[name][0])]
+        say(f"skipped {len(unused)} unused spare cells, {len(spare_flops)} of them flops, "
+            f"{len(spares) - len(unused)} spare cells in use")
+        flops = [(name, pins) for master, name, pins in instances if FLOP.fullmatch(master) and name not in unused]
         gates = {name: pins for master, name, pins in instances if GATE.fullmatch(master)}
         if not flops:
             raise CannotRun("no flops in the netlist")
@@ -180,7 +141,7 @@ def main():
 
     share = 100.0 * (len(flops) - by_level[0]) / len(flops)
     with_spares = 100.0 * (len(flops) - by_level[0]) / (len(flops) + len(spare_flops))
-    say(f"{share:.1f}% of flops behind a clock gate without the spare flops, {with_spares:.1f}% with them")
+    say(f"{share:.1f}% of flops behind a clock gate without the unused spare flops, {with_spares:.1f}% with them")
     if share < arguments.min_percent:
         say(f"FAIL, {share:.1f}% of flops behind a clock gate, below {arguments.min_percent:.1f}%")
         return 1

@@ -10,6 +10,9 @@ import signal
 import subprocess
 import sys
 import time
+from collections import Counter
+
+from spares import netlist_spares, unused_spares
 
 CHAINS = 4
 PERIOD_NS = 40.0
@@ -86,20 +89,70 @@ def netlist_from(source, folder):
     return netlist
 
 
-def masters(netlist, spares=None):
-    # Count instances by master, with the spare cells apart when a dictionary is given for them
+def masters(netlist):
+    # Count instances by master
     counts = {}
     pattern = re.compile(r"^\s*([A-Za-z_]\w*)\s+(\\\S+|[A-Za-z_]\w*)\s*\(")
     with open(netlist) as text:
         for line in text:
             match = pattern.match(line)
             if match and match.group(1) not in ("module", "input", "output", "inout", "wire", "assign"):
-                spare = spares is not None and match.group(2).lstrip("\\").startswith("spare_")
-                found = spares if spare else counts
-                found[match.group(1)] = found.get(match.group(1), 0) + 1
+                counts[match.group(1)] = counts.get(match.group(1), 0) + 1
     if not counts:
         raise CannotRun(f"no cell instances in {netlist}")
     return counts
+
+
+def output_pins():
+    # Read each kit cell's outputs from its model
+    kit = kit_folder()
+    outputs = {}
+    for path in [os.path.join(kit, "sg13g2_stdcell", "verilog", "sg13g2_stdcell.v"),
+                 os.path.join(kit, "sg13g2_io", "verilog", "sg13g2_io.v")]:
+        if not os.path.isfile(path):
+            raise CannotRun(f"no kit model {path}")
+        with open(path) as text:
+            for module, body in re.findall(r"^\s*module\s+(\w+)(.*?)\bendmodule\b", text.read(), flags=re.S | re.M):
+                names = set()
+                for declaration in re.findall(r"^\s*output\s+([^;]*);", body, flags=re.M):
+                    names.update(name.strip() for name in re.sub(r"\[[^]]*\]", "", declaration).split(","))
+                outputs[module] = names
+    return outputs
+
+
+def read_netlist(path):
+    # Split the netlist into ports and instances
+    with open(path) as text:
+        netlist = re.sub(r"//[^\n]*", "", text.read())
+    ports = set()
+    for declaration in re.findall(r"^\s*(?:input|output|inout)\s+(?:\[\d+:\d+\]\s*)?([^;]*);", netlist, flags=re.M):
+        ports.update(name.strip() for name in declaration.split(","))
+    if not ports:
+        raise CannotRun(f"no ports in {path}")
+    instances = []
+    statement = re.compile(r"^\s*([A-Za-z_]\w*)\s+(\\\S+|[A-Za-z_]\w*)\s*\((.*?)\)\s*;", flags=re.S | re.M)
+    for master, name, body in statement.findall(netlist):
+        if master in ("module", "input", "output", "inout", "wire", "assign"):
+            continue
+        pins = {pin: net.strip() for pin, net in re.findall(r"\.(\w+)\s*\(([^()]*)\)", body)}
+        instances.append((master, name.lstrip("\\"), pins))
+    if not instances:
+        raise CannotRun(f"no instances in {path}")
+    if re.search(r"^\s*assign\b", netlist, flags=re.M):
+        raise CannotRun(f"{path} has assign statements, which this script does not follow")
+    return ports, instances
+
+
+def unused_spare_cells(instances, ports, outputs):
+    # Tell the unused spare cells from those in use by their connections, and list those in use
+    try:
+        spares = netlist_spares(instances, ports, outputs)
+    except ValueError as problem:
+        raise CannotRun(str(problem))
+    unused = unused_spares(spares)
+    for name in sorted(set(spares) - unused):
+        say(f"spare cell in use: {name} ({spares[name][0]})")
+    return spares, unused
 
 
 def write_cell_models(folder, used):
@@ -222,19 +275,22 @@ def main():
         netlist = netlist_from(arguments.netlist, arguments.build)
 
         # Count scan flops and lockup latches
-        # Spare flops have their clocks tied low and belong to no chain, so they are left out of the count.
-        spares = {}
-        used = masters(netlist, spares)
+        # Unused spare flops have their clocks tied low and belong to no chain, so they are left out of the count.
+        # A spare cell in use counts as any other cell.
+        ports, instances = read_netlist(netlist)
+        spares, unused = unused_spare_cells(instances, ports, output_pins())
+        used = Counter(master for master, name, pins in instances if name not in unused)
         flops = sum(count for master, count in used.items() if SCAN_FLOP.fullmatch(master))
         latches = used.get(LOCKUP_LATCH, 0)
-        spare_flops = sum(count for master, count in spares.items() if SCAN_FLOP.fullmatch(master))
-        say(f"skipped {sum(spares.values())} spare cells, {spare_flops} of them scan flops")
+        spare_flops = sum(1 for name in unused if SCAN_FLOP.fullmatch(spares[name][0]))
+        say(f"skipped {len(unused)} unused spare cells, {spare_flops} of them scan flops, "
+            f"{len(spares) - len(unused)} spare cells in use")
         say(f"{netlist}: {flops} scan flops, {latches} lockup latches")
         if flops == 0:
             raise CannotRun("no scan flops in the netlist")
 
         # Simulate the shift
-        models = write_cell_models(arguments.build, set(used) | set(spares))
+        models = write_cell_models(arguments.build, {master for master, name, pins in instances})
         bench = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "scan", "dongola_scan_tb.sv")
         simulation = compile_bench(arguments.build, ["dongola_scan_tb", bench], netlist, models, arguments.timeout)
         cycles = 2 * -(-flops // CHAINS) + 256

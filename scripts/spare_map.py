@@ -14,11 +14,11 @@ from band_report import PHYSICAL_NAMES, PHYSICAL_TYPES, find_bands  # noqa: E402
 import openroad_python  # noqa: E402
 from checkout_names import NamingFailure, checkout_name, commit_name, fingerprint  # noqa: E402
 from clock_gating import unit_of  # noqa: E402
+from spares import block_spares, unused_spares  # noqa: E402
 
 THREADS = 2
 SPARE = re.compile(r"spare_(\d+)_(\d+)_([a-z][a-z0-9]*?)(\d+)")
 REGISTER = re.compile(r"sg13g2_s?df\w+")
-TIES = ("sg13g2_tielo", "sg13g2_tiehi")
 
 # Kinds of a group, with their masters and counts
 GROUP = {
@@ -76,14 +76,7 @@ def centre_of(block, inst):
     return microns(block, (box.xMin() + box.xMax()) / 2), microns(block, (box.yMin() + box.yMax()) / 2)
 
 
-def tied(iterm):
-    net = iterm.getNet()
-    if net is None:
-        return False
-    return any(other.isOutputSignal() and other.getInst().getMaster().getName() in TIES for other in net.getITerms())
-
-
-def collect_groups(block):
+def collect_groups(block, unused):
     # Sort the spare cells into groups and judge each group complete
     groups = defaultdict(list)
     for inst in block.getInsts():
@@ -97,9 +90,7 @@ def collect_groups(block):
         kinds = Counter(kind for kind, _ in cells)
         content = all(kinds[kind] == count for kind, (_, count) in GROUP.items()) and len(kinds) == len(GROUP)
         masters = all(GROUP.get(kind, ("",))[0] == inst.getMaster().getName() for kind, inst in cells)
-        inputs = [iterm for kind, inst in cells if kind not in ("tielo", "tiehi") for iterm in inst.getITerms()
-                  if iterm.isInputSignal()]
-        loose = [iterm for iterm in inputs if not tied(iterm)]
+        used = [(inst.getName(), inst.getMaster().getName()) for _, inst in cells if inst.getName() not in unused]
         xs = [centre_of(block, inst)[0] for _, inst in cells]
         ys = [centre_of(block, inst)[1] for _, inst in cells]
         results.append({
@@ -109,8 +100,8 @@ def collect_groups(block):
             "x": (min(xs) + max(xs)) / 2,
             "y": (min(ys) + max(ys)) / 2,
             "cells": cells,
-            "complete": content and masters and not loose,
-            "loose": len(loose),
+            "complete": content and masters and not used,
+            "used": sorted(used),
         })
     return results
 
@@ -122,13 +113,14 @@ def band_of(bands, y):
     return "east end"
 
 
-def measure_units(block, groups):
+def measure_units(block, groups, unused):
     # Largest distance from a unit's registers to a complete group, in x and y as a wire runs
+    # A spare flop in use is a register of the design. It counts under top, since its name gives no unit.
     complete = [(group["x"], group["y"]) for group in groups if group["complete"]]
     units = {}
     for inst in block.getInsts():
         name = inst.getName()
-        if name.startswith("spare_") or not REGISTER.fullmatch(inst.getMaster().getName()):
+        if name in unused or not REGISTER.fullmatch(inst.getMaster().getName()):
             continue
         x, y = centre_of(block, inst)
         nearest = min((abs(x - gx) + abs(y - gy) for gx, gy in complete), default=float("inf"))
@@ -172,9 +164,10 @@ def write_rst(path, source, block, groups, bands, units):
         "",
         f"The database holds {len(groups)} spare groups, {complete} of them complete, with {cells:,} cells and "
         f"{spare_area:,.1f} um2, which is {100 * spare_area / standard:.2f}% of the {standard:,.0f} um2 of standard "
-        "cells. A group is complete when all of its cells are present and every gate input is still held by a tie "
-        "cell. Coordinates are the centres of the groups, in um from the die's lower left corner. Areas are taken "
-        "from the LEF sizes.",
+        "cells. A group is complete when all of its cells are present and none of them is in use. A spare gate or flop "
+        "is in use unless every input is open or held by tie cells alone and no output has a load. A tie cell is in "
+        "use when it holds an input of a cell in use. Coordinates are the centres of the groups, in um from the die's "
+        "lower left corner. Areas are taken from the LEF sizes.",
     ]
 
     by_band = defaultdict(list)
@@ -187,9 +180,21 @@ def write_rst(path, source, block, groups, bands, units):
     rows = []
     for band in order:
         for group in by_band[band]:
-            state = "complete" if group["complete"] else f"taken ({group['loose']} inputs off the ties)"
+            if group["complete"]:
+                state = "complete"
+            elif group["used"]:
+                state = f"taken ({len(group['used'])} cells in use)"
+            else:
+                state = "incomplete"
             rows.append([band, f"``{group['name']}``", f"{group['x']:,.2f}", f"{group['y']:,.2f}", state])
     table(lines, "Groups", ["band", "group", "x", "y", "state"], rows)
+
+    rows = [[f"``{group['name']}``", f"``{name}``", f"``{master}``"]
+            for group in groups for name, master in group["used"]]
+    if rows:
+        table(lines, "Spare cells in use", ["group", "cell", "master"], rows)
+    else:
+        lines += ["", "No spare cell is in use."]
 
     rows = []
     for (kind, master), count in sorted(kinds.items(), key=lambda item: list(GROUP).index(item[0][0])
@@ -225,10 +230,15 @@ def main():
               f"of commit {commit_name()}")
 
     # Find groups, bands and distances
-    groups = collect_groups(block)
-    say(f"{len(groups)} groups, {sum(group['complete'] for group in groups)} complete")
+    unused = unused_spares(block_spares(block))
+    groups = collect_groups(block, unused)
+    say(f"{len(groups)} groups, {sum(group['complete'] for group in groups)} complete, "
+        f"{sum(len(group['used']) for group in groups)} spare cells in use")
+    for group in groups:
+        for name, master in group["used"]:
+            say(f"{group['name']}: {name} ({master}) in use")
     _, bands = find_bands(block)
-    units = measure_units(block, groups)
+    units = measure_units(block, groups, unused)
     for unit, (count, farthest, register) in sorted(units.items()):
         say(f"{unit}: {count} registers, {farthest:.1f} um at most from a complete group")
 
