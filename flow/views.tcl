@@ -1,7 +1,14 @@
 # Dongola abstract and netlists
 
 source [file join [file dirname [info script]] setup.tcl]
-read_db $build/final/dongola.odb
+
+# Read the release database
+set database $build/final/dongola.odb
+if {[info exists ::env(VIEWS_DB)]} {
+  set database $::env(VIEWS_DB)
+}
+read_db $database
+
 set block [ord::get_db_block]
 set views $build/views
 

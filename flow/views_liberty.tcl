@@ -9,7 +9,7 @@ set_thread_count $::env(THREADS)
 
 # Read the libraries of this corner alone
 # With several corners loaded, write_timing_model gives every corner's model the slow corner's clock-to-output, which
-# would hide hold misses at the fast corner. The pads come from the kit as signoff/dongola.toml names them, and the
+# would hide hold misses at the fast corner. The pads take the kit's views that sign-off's corners name, and the
 # memories have no -40 C view, so the fast corner takes their -55 C one.
 set corner_views {
   slow_1p08V_125C {slow_1p08V_125C slow_1p08V_3p0V_125C slow_1p08V_125C max}
@@ -22,7 +22,12 @@ read_liberty $kit/sg13g2_io/lib/sg13g2_io_$pad_view.lib
 foreach memory $::env(MEMORIES) {
   read_liberty $kit/sg13g2_sram/lib/${memory}_$memory_view.lib
 }
-read_db $build/final/dongola.odb
+# Read the release database
+set database $build/final/dongola.odb
+if {[info exists ::env(VIEWS_DB)]} {
+  set database $::env(VIEWS_DB)
+}
+read_db $database
 
 # Constrain func without the board driver
 # write_timing_model counts the clock port's driving cell into every arc, so set_driving_cell does nothing while the

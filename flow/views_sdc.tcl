@@ -1,7 +1,13 @@
 # Dongola constraints of one mode
 
 source [file join [file dirname [info script]] setup.tcl]
-read_db $build/final/dongola.odb
+
+# Read the release database
+set database $build/final/dongola.odb
+if {[info exists ::env(VIEWS_DB)]} {
+  set database $::env(VIEWS_DB)
+}
+read_db $database
 
 # Read the constraints with the mode set
 set ::SIGNOFF_MODE $::env(VIEW_MODE)

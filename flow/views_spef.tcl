@@ -1,7 +1,14 @@
 # Dongola parasitics by RC corner
 
 source [file join [file dirname [info script]] setup.tcl]
-read_db $build/final/dongola.odb
+
+# Read the release database
+set database $build/final/dongola.odb
+if {[info exists ::env(VIEWS_DB)]} {
+  set database $::env(VIEWS_DB)
+}
+read_db $database
+
 set views $build/views
 
 # Extract as the flow does

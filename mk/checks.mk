@@ -3,8 +3,16 @@
 BUILD ?= build
 CHECKS := $(BUILD)/checks
 
-# Final database from the flow; a Verilog netlist serves too
-CHECK_NETLIST ?= $(BUILD)/final/dongola.odb
+# Release inputs
+# The defaults are the base flow's final database and its sign-off run. A metal-only release sets all four, because
+# its database, stream, sign-off run and configuration all differ from the base flow's.
+RELEASE_DB ?= $(BUILD)/final/dongola.odb
+RELEASE_GDS ?= $(BUILD)/final/dongola.gds
+RELEASE_SIGNOFF ?= $(BUILD)/signoff/full
+RELEASE_CONFIG ?= signoff/dongola.toml
+
+# Release database, or a Verilog netlist
+CHECK_NETLIST ?= $(RELEASE_DB)
 SCAN_NETLIST ?= $(CHECK_NETLIST)
 RESET_NETLIST ?= $(CHECK_NETLIST)
 GATING_NETLIST ?= $(CHECK_NETLIST)
@@ -24,18 +32,19 @@ reset-xcheck:
 clock-gating:
 	python3 scripts/clock_gating.py $(GATING_NETLIST) --build $(CHECKS)/gating
 
-# Power reads the database that signoff/dongola.toml names, not CHECK_NETLIST
+# Power reads the database that RELEASE_CONFIG names, not CHECK_NETLIST
 power-ratios:
-	python3 scripts/power_ratios.py --out $(POWER_OUT) --threads $(CHECK_THREADS)
+	python3 scripts/power_ratios.py --config $(RELEASE_CONFIG) --out $(POWER_OUT) --threads $(CHECK_THREADS)
 
 # Floorplan, scan and layer targets on the routed database
 floorplan-final:
 	python3 scripts/check_floorplan.py $(CHECK_NETLIST) --floorplan $(BUILD)/floorplan/dongola.odb
 
-# Clock tree by corner and gate level, with the clock share of sign-off's power beside the database
+# Clock tree by corner and gate level, with the clock share of the release sign-off's power
 # CLOCK_TREE_OPTIONS=--placement judges a database before routing on estimated wires
 clock-tree:
-	python3 scripts/clock_tree.py $(CHECK_NETLIST) --build $(CHECKS)/clock_tree --threads 4 $(CLOCK_TREE_OPTIONS)
+	python3 scripts/clock_tree.py $(CHECK_NETLIST) --signoff $(RELEASE_SIGNOFF) \
+	  --build $(CHECKS)/clock_tree --threads 4 $(CLOCK_TREE_OPTIONS)
 
 # Logic density of each band and hold buffers on memory inputs
 band-report:

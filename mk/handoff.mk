@@ -5,15 +5,15 @@ PAD_ORDER ?= doc/pad_order.rst
 
 .PHONY: pad-order
 
-# Pad order from the final database
+# Pad order from the release database
 # The database is not a prerequisite, so that reading another build's results never starts the flow.
 pad-order:
-	python3 scripts/pad_order.py $(BUILD)/final/dongola.odb --out $(PAD_ORDER)
+	python3 scripts/pad_order.py $(RELEASE_DB) --out $(PAD_ORDER)
 
-# Spare cell map from the final database
+# Spare cell map from the release database
 # As for the pad order, nothing in the build is a prerequisite.
 SPARE_MAP ?= doc/spare_map.rst
-SPARE_MAP_DB ?= $(BUILD)/final/dongola.odb
+SPARE_MAP_DB ?= $(RELEASE_DB)
 
 .PHONY: spare-map
 spare-map:
@@ -26,10 +26,11 @@ MESSAGE_THREADS ?= 4
 
 .PHONY: message-timing
 message-timing:
-	python3 scripts/message_timing.py --build $(BUILD) --out $(MESSAGE_TIMING) --threads $(MESSAGE_THREADS)
+	python3 scripts/message_timing.py --build $(BUILD) --database $(RELEASE_DB) --signoff $(RELEASE_SIGNOFF) \
+	  --out $(MESSAGE_TIMING) --threads $(MESSAGE_THREADS)
 
 # Power and IR tables from a finished build
-POWER_SIGNOFF ?= $(BUILD)/signoff/full
+POWER_SIGNOFF ?= $(RELEASE_SIGNOFF)
 POWER_OUT ?= $(BUILD)/power
 POWER_DOC ?= doc/power.rst
 HANDOFF_RUN ?=

@@ -103,8 +103,13 @@ def number(text, where):
     return float(text)
 
 
-def check_inputs(signoff, database, sdc):
+def check_inputs(signoff, database, build, sdc):
     # Hold the database and constraints to those that sign-off timed
+    # Sign-off names a database by its place in its own build folder, which is build, so the database must lie in
+    # --build to be named.
+    place = os.path.relpath(os.path.realpath(database), os.path.realpath(build))
+    if place == os.pardir or place.startswith(os.pardir + os.sep):
+        raise Failure(f"{database} lies outside {build}, so sign-off's name for it is unknown")
     path = need(os.path.join(signoff, "report.json"))
     try:
         with open(path) as stream:
@@ -113,7 +118,7 @@ def check_inputs(signoff, database, sdc):
         raise Failure(f"{path} does not parse ({error})")
     if not isinstance(inputs, dict):
         raise Failure(f"{path} lists no inputs")
-    for name, local in (("build/final/dongola.odb", database), ("constraints/dongola.sdc", sdc)):
+    for name, local in ((os.path.join("build", place), database), ("constraints/dongola.sdc", sdc)):
         if name not in inputs:
             raise Failure(f"{path} does not list {name}")
         if inputs[name] != fingerprint(local):
@@ -313,16 +318,22 @@ def write_rst(path, source, results):
 def main():
     parser = argparse.ArgumentParser(description="Write the message port's timing at the pads from sign-off's inputs.")
     parser.add_argument("--build", default="build")
+    parser.add_argument("--database", help="layout that sign-off timed (default: final/dongola.odb in --build)")
+    parser.add_argument("--signoff", help="sign-off run folder (default: signoff/full in --build)")
     parser.add_argument("--sdc", default="constraints/dongola.sdc")
     parser.add_argument("--out", default="doc/message_timing.rst")
     parser.add_argument("--threads", type=int, default=4)
     arguments = parser.parse_args()
+    if arguments.database is not None and not os.path.isfile(arguments.database):
+        parser.error(f"no database {arguments.database}")
+    if arguments.signoff is not None and not os.path.isdir(arguments.signoff):
+        parser.error(f"no sign-off folder {arguments.signoff}")
 
     # Check the inputs
-    database = need(os.path.join(arguments.build, "final", "dongola.odb"))
-    signoff = os.path.join(arguments.build, "signoff", "full")
+    database = need(arguments.database or os.path.join(arguments.build, "final", "dongola.odb"))
+    signoff = arguments.signoff or os.path.join(arguments.build, "signoff", "full")
     sdc = need(arguments.sdc)
-    check_inputs(signoff, database, sdc)
+    check_inputs(signoff, database, arguments.build, sdc)
     source = (f"{checkout_name(database)} (sha256 {fingerprint(database)[:16]}) with the parasitics and constraints of "
               f"sign-off's timing in {checkout_name(signoff)}, commit {commit_name()}")
 

@@ -31,23 +31,23 @@ def say(message):
     print(f"power_ratios: {message}", flush=True)
 
 
-def windowed_config(folder, load, window):
+def windowed_config(config, folder, load, window):
     # Add the window in a configuration of its own
     # The idle and partial runs print the bounds of their windows as figures, while the workload run prints none, so a
-    # window cannot stand in signoff/dongola.toml itself.
+    # window cannot stand in the sign-off configuration itself.
     path = os.path.join(folder, f"{load}.toml")
     with open(path, "w") as output:
         output.write(f"# Made by scripts/power_ratios.py for the {load} window\n")
-        output.write(f'include = "{CONFIG}"\n\n[power]\nfrom_ns = "{window[0]}"\nto_ns = "{window[1]}"\n')
+        output.write(f'include = "{config}"\n\n[power]\nfrom_ns = "{window[0]}"\nto_ns = "{window[1]}"\n')
     return path
 
 
 def measure(load, run, window, arguments):
     out = os.path.join(arguments.out, load)
-    config = CONFIG
+    config = arguments.config
     if window:
         os.makedirs(arguments.out, exist_ok=True)
-        config = windowed_config(arguments.out, load, window)
+        config = windowed_config(arguments.config, arguments.out, load, window)
     if not arguments.reuse:
         command = ["signoff", "run", config, "--only", "power", "--out", out, "-D", f"workload={run}",
                    "-j", str(arguments.threads)]
@@ -95,6 +95,7 @@ def measure(load, run, window, arguments):
 
 def main():
     parser = argparse.ArgumentParser(description="Measure core power of three loads with signoff and compare them.")
+    parser.add_argument("--config", default=CONFIG, help="sign-off configuration of the release")
     parser.add_argument("--out", default="build/power", help="folder for each load's signoff run")
     parser.add_argument("--threads", type=int, default=3)
     parser.add_argument("--timeout", type=int, default=4 * 3600, help="seconds for each signoff run")
@@ -103,6 +104,9 @@ def main():
 
     if not arguments.reuse and shutil.which("signoff") is None:
         say("FAIL, cannot run: signoff not found")
+        return 2
+    if not arguments.reuse and not os.path.isfile(arguments.config):
+        say(f"FAIL, cannot run: no sign-off configuration {arguments.config}")
         return 2
 
     # Measure every load, so that one report shows all that is missing
