@@ -4,8 +4,13 @@ set corners {slow fast}
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] report.tcl]
 source [file join [file dirname [info script]] incremental.tcl]
+set database $build/eco_final/dongola.odb
 set reports $build/final_timing
-open_extracted $build/eco_final/dongola.odb $reports
+if {[info exists ::env(FINAL_TIMING_DB)]} {
+  set database $::env(FINAL_TIMING_DB)
+  set reports $::env(FINAL_TIMING_DIR)
+}
+open_extracted $database $reports
 report_corners $reports final
 
 # Check register setup margin

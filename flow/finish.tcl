@@ -1,9 +1,15 @@
 # Dongola finish
 
 source [file join [file dirname [info script]] setup.tcl]
-read_db $build/eco_final/dongola.odb
-set block [ord::get_db_block]
+# The metal-only change finishes its spliced database into a folder of its own
+set start $build/eco_final/dongola.odb
 set final $build/final
+if {[info exists ::env(FINISH_DB)]} {
+  set start $::env(FINISH_DB)
+  set final $::env(FINISH_DIR)
+}
+read_db $start
+set block [ord::get_db_block]
 set flow [file dirname [info script]]
 
 # Connect fill cells and diodes
