@@ -4,8 +4,10 @@ include flow/Makefile
 include mk/checks.mk
 include mk/views.mk
 include mk/handoff.mk
+include mk/metal.mk
 
-SIGNOFF_CONFIG := signoff/dongola.toml
+# Release 1.3 is the metal-only change on the base layers of release 1.2
+SIGNOFF_CONFIG := signoff/dongola_eco.toml
 
 .PHONY: ci bench cases model-tests
 
@@ -16,8 +18,8 @@ ci: model-tests unit formal bench place check early
 model-tests:
 	python3 tests/model/review_cases.py
 
-# Testbench on the RTL
-bench:
+# Testbench and the READ_CLEARS test on the changed RTL
+bench: $(ECO_DESIGN)
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/bench
 
 # Proof that the channel manager's multiplier is clear whenever its step count is

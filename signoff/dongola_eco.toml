@@ -1,0 +1,22 @@
+include = ["signoff/dongola_eco.limits.toml", "signoff/dongola_chip.toml"]
+design = "$build/eco_source/design.json"
+patience = 4
+
+# Release 1.3 from the release 1.2 base layers
+[files]
+synth = "$build/eco_synth/dongola.v"
+odb = "$build/metal/final/dongola.odb"
+gds = "$build/metal/final/dongola.gds"
+
+[frozen]
+start = "$build/final/dongola.odb"
+keep = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
+layers = ["Metal1", "Via1", "Metal2", "Via2", "Metal3", "Via3", "Metal4"]
+except = ["spare_5_5_flop0"]
+reason = "READ_CLEARS is the spare flop spare_5_5_flop0, which the change connects to the leaf of the CONTROL field's clock gate, so the clock tree gains exactly that sink. Its cells, places and every other sink are kept."
+
+# Test of READ_CLEARS
+[[extra_bench]]
+top = "dongola_read_clears_tb"
+files = ["eco/tests/dongola_read_clears_tb.sv"]
+plusargs = ["+test=read_clears"]
