@@ -19,4 +19,4 @@ reason = "READ_CLEARS is the spare flop spare_5_5_flop0, which the change connec
 [[extra_bench]]
 top = "dongola_read_clears_tb"
 files = ["eco/tests/dongola_read_clears_tb.sv"]
-plusargs = ["+test=read_clears"]
+plusargs = ["+test=strobe_drops", "+test=dwell_drops"]
