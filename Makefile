@@ -8,6 +8,10 @@ include mk/metal.mk
 
 # Release 1.3 is the metal-only change on the base layers of release 1.2
 SIGNOFF_CONFIG := signoff/dongola_eco.toml
+RELEASE_DB = $(METAL_FINAL)
+RELEASE_GDS = $(METAL_GDS)
+RELEASE_SIGNOFF = $(BUILD)/signoff/eco
+RELEASE_CONFIG = $(SIGNOFF_CONFIG)
 
 .PHONY: ci bench cases model-tests
 
