@@ -38,3 +38,15 @@ HANDOFF_RUN ?=
 .PHONY: power-tables
 power-tables:
 	python3 scripts/power_tables.py --signoff $(POWER_SIGNOFF) --power $(POWER_OUT) --doc $(POWER_DOC) $(if $(HANDOFF_RUN),--run "$(HANDOFF_RUN)")
+
+# Masks that differ between two releases' GDS
+# As for the pad order, nothing in the build is a prerequisite.
+BASE_GDS ?=
+ECO_GDS ?=
+CHANGED_MASKS ?= doc/changed_masks.rst
+MASKS_RUN ?=
+
+.PHONY: changed-masks
+changed-masks:
+	$(if $(and $(BASE_GDS),$(ECO_GDS)),,$(error changed-masks needs BASE_GDS and ECO_GDS))
+	$(PYTHON_EXE) scripts/changed_masks.py $(BASE_GDS) $(ECO_GDS) --out $(CHANGED_MASKS) $(if $(MASKS_RUN),--run "$(MASKS_RUN)")
