@@ -11,7 +11,8 @@ gds = "$build/metal/final/dongola.gds"
 [frozen]
 start = "$build/final/dongola.odb"
 keep = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
-layers = ["Metal1", "Via1", "Metal2", "Via2", "Metal3", "Via3", "Metal4"]
+# Sign-off holds every listed layer unchanged, so the list names the upper masks that the change must not touch
+layers = ["Via4", "Metal5", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
 except = ["spare_5_5_flop0"]
 reason = "READ_CLEARS is the spare flop spare_5_5_flop0, which the change connects to the leaf of the CONTROL field's clock gate, so the clock tree gains exactly that sink. Its cells, places and every other sink are kept."
 
