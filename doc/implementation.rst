@@ -709,7 +709,7 @@ The spare stage (``flow/spares.tcl``) runs in ``make scan`` after the chains are
 
 The spare cells are placed FIRM, so no later stage moves them, and detailed placement then makes room for them. The gates and tie cells are dont_touch. The flop is not, because the tree builder stops on a dont_touch flop (ODB-0370). The stage fails if the spares take more than 2.5% of the standard-cell area, if any input is left open, or if a unit has a register more than 200 um from a group. It prints the groups in each band, the area and its share, and each unit's largest distance to ``build/scan/spares.log``.
 
-The scan stage, the floorplan check, the scan shift simulation and the clock gating script leave out every cell whose name starts with ``spare_``, and each prints how many it left out. The chains and their 43 lockup latches are the same as without spares. The clock gating script gives the gated share both without the spare flops, which is the figure that is judged, and with them, where they count as ungated. The spares' leakage is in the power figures.
+The scan stage leaves out every cell whose name starts with ``spare_``, so the chains and their 43 lockup latches are the same as without spares. The floorplan check, the scan shift simulation, the clock gating script and the spare map tell a used spare from an unused one by its connections (``scripts/spares.py``): a spare is unused while each input is open or on a net driven only by a tie cell and no output drives anything. They leave out the unused ones, print how many, and treat a used spare as any other cell, so a spare flop that a change connects must be in a chain and counts in the gated share. The clock gating script gives the gated share both without the unused spare flops, which is the figure that is judged, and with them, where they count as ungated. The spares' leakage is in the power figures.
 
 .. list-table:: Spare groups in *Thirteenth full pass*, by the spare stage's rows
    :header-rows: 1
@@ -727,7 +727,7 @@ The scan stage, the floorplan check, the scan shift simulation and the clock gat
    * - all
      - 86, with 1,462 cells and 18,725 um2, 2.03% of the standard-cell area of the final database
 
-Four of the groups were added beside registers that the grid left more than 180 um from a group. The farthest register of any unit is 179.5 um from a complete group on the final database (``u_message``). ``make spare-map`` writes ``doc/spare_map.rst`` from the final database. It sorts the groups into bands by the band limits of ``make band-report``, so a group of the east end that lies level with band 2 or 3 counts there (13, 41, 12 and 20 groups). It lists every group with its band, its centre and whether it is still complete, the cells by kind with their area, and for every unit the largest distance from its registers to a complete group. A group is complete when all 17 of its cells are present and every gate input is still on a tie net. You can point it at another database with ``SPARE_MAP_DB`` and write the map elsewhere with ``SPARE_MAP``.
+Four of the groups were added beside registers that the grid left more than 180 um from a group. The farthest register of any unit is 179.5 um from a complete group on the final database (``u_message``). ``make spare-map`` writes ``doc/spare_map.rst`` from the final database. It sorts the groups into bands by the band limits of ``make band-report``, so a group of the east end that lies level with band 2 or 3 counts there (13, 41, 12 and 20 groups). It lists every group with its band, its centre and whether it is still complete, the cells by kind with their area, and for every unit the largest distance from its registers to a complete group. A group is complete when all 17 of its cells are present and none is in use, and only complete groups count in the distances. You can point it at another database with ``SPARE_MAP_DB`` and write the map elsewhere with ``SPARE_MAP``.
 
 Taking a spare in an ECO
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -735,3 +735,52 @@ Taking a spare in an ECO
 Pick complete groups near the logic that changes from ``doc/spare_map.rst``. To take a gate, you cut the tie wire to each input that the change needs and route the new net to that input, then route the gate's output to its loads. An input that the change does not need stays on its tie, or you move it to the other tie cell of the group where the function needs the other level. Clear dont_touch on every cell that you reconnect first, because the database refuses to change the pins of a dont_touch cell (ODB-0370).
 
 A spare flop needs more than its data. Its clock must be connected to a clock net of the unit, its reset to the unit's reset, and its scan enable and scan data to ``scan_en`` and a place in a chain, or the flop stays out of the chains and its register is not tested. The flop then joins a tree that was balanced without it, so its clock arrival must be checked against the registers it talks to before the change is kept.
+
+Metal-only change
+-----------------
+
+Release 1.3 adds ``CONTROL.READ_CLEARS`` (*Dongola interface*) in metal only. The base layers are those of release 1.2, rebuilt byte for byte by the flow above, and the change connects spare cells that are already placed. No cell is added, moved, resized or removed, filler and decap included.
+
+Source
+~~~~~~
+
+``rtl/``, ``tb/`` and ``model/`` stay release 1.2's, so the base layers rebuild from them. The change is ``eco/rtl.patch`` and ``eco/model.patch``. ``make eco-source`` copies the RTL and the model to ``build/eco_source`` and applies both patches there, with a ``design.json`` that names the copy, and ``make eco-synth`` synthesizes the copy with the flow's own script into ``build/eco_synth/dongola.v``, the reference netlist for equivalence. The test of the new bit is ``eco/tests/dongola_read_clears_tb.sv``, a bench of its own that drives only the chip's pins.
+
+Patch
+~~~~~
+
+The patch is the list of connections in ``eco/read_clears.txt``, read from the release 1.2 netlist. Each drop counter's clear is one net, the output of a NOR2 of the inverted write strobe (``_26_``) and the inverted address decode, and it drives both the counter's clock gate enable and its data select. One new strobe, ``not (register_request and (register_write or READ_CLEARS))``, replaces ``_26_`` at the three NOR2 gates. Bit 2 of the read mux is 0 at the ``CONTROL`` address in release 1.2, so a mux that selects ``READ_CLEARS`` there is enough.
+
+.. list-table:: Spares of release 1.3, all from group ``spare_5_5`` beside the register unit's decode
+   :header-rows: 1
+
+   * - spare
+     - function
+     - inputs
+   * - ``spare_5_5_flop0``
+     - ``READ_CLEARS``
+     - ``register_wdata[2]``, the ``CONTROL`` field's clock leaf and reset, scan enable ``net25976``, scan data from ``scan_lockup_1_389``
+   * - ``spare_5_5_o21ai0``
+     - counter clear strobe, active low
+     - ``register_write``, ``READ_CLEARS``, ``register_request``
+   * - ``spare_5_5_nor0``
+     - ``CONTROL`` address decode
+     - ``_72_`` (address bits 6:4 zero, inverted) and ``_136_`` (bits 3:0 at 0001, inverted)
+   * - ``spare_5_5_mux0``
+     - read data bit 2
+     - the 1.2 read mux's bit 2, ``READ_CLEARS``, selected by the decode
+
+The new flop joins chain 1 ahead of ``value[0]`` of the ``CONTROL`` field, inside the field's own tree, so no lockup latch is needed. Chain 1 then holds two flops more than chains 2 and 3, so ``channel_bin[284]`` moves from chain 1 to chain 2 ahead of ``channel_bin[174]``, both under the channel manager's root gate. The chains then hold 1,641, 1,641, 1,641 and 1,640 flops with the same 43 lockup latches.
+
+Stages
+~~~~~~
+
+``make metal`` runs the change on ``build/final/dongola.odb`` into ``build/metal``:
+
+* ``metal-patch`` (``flow/metal_patch.py``) checks that every listed spare is unused and every moved pin is on the net the list names, connects the list, and fails if a new load lands on a net with eight loads or more, or if a net that loses a pin has wiring above Metal4. It writes the fanout of every touched net to ``build/metal/patch/fanout.rpt``. The new and changed paths are then timed at both corners on placement estimates (``build/metal/timing_patch/new_paths.rpt``), and the floorplan check runs on the patched database.
+* ``metal-route`` (``flow/metal_route.py``) routes only the changed nets, on Metal1 to Metal4. The router moves neighbours and clock trunks whatever their wire type, so every other net is held: in a session read from the patched DEF, each unchanged net becomes a special net with its own shapes, patches included. A net that only gains a pin keeps its old wire, and the router joins the new pin to the nearest old one. Its old shapes are held as another special net, since the router takes no account of a routed net's own special wiring, even for other nets, except for the shapes at that old pin, which the router must reach as before. A net that loses a pin is routed again in full.
+* ``metal-splice`` (``flow/metal_splice.py``) writes the router's wiring into the patched database. A branch follows the net's old wire, in an order where each path starts on a point that the wire already holds, and the router's access via is dropped where the old wire has one on the same spot. A doubled via makes a loop, and extraction then leaves the branch behind it off the net.
+* ``metal-finish`` streams, seals and fills the database with the base flow's ``flow/finish.tcl``. Fill is laid tile by tile from the shapes near each tile, so only tiles that the new wiring reaches can change, and only on the metals that it uses.
+* ``metal-timing`` extracts the spliced database, times every touched net at both corners (``build/metal/timing/new_paths.rpt``) and holds the 0.1 ns setup margin with ``flow/final_timing.tcl``.
+
+``repair_antennas`` is not run, because its diodes would be base-layer cells. ``make signoff`` rebuilds the base layers, stops unless every stage file equals ``runs/stage_checksums.csv``, runs ``make metal`` and signs off ``signoff/dongola_eco.toml``, whose ``[frozen]`` section holds the base layers, ports, pins, pin order, outline, clock tree (with the new flop as its one exception) and every layer above Metal4 to the rebuilt release 1.2 database. ``make changed-masks`` lists the masks that differ between two GDS files, and fails when one outside Metal1 to Metal4 and Via1 to Via3 does.
