@@ -1,7 +1,7 @@
 Dongola integration
 ===================
 
-Dongola demodulates and decodes Argos-3 high-data-rate bursts for a satellite data-collection instrument (see *Dongola specification*). It is a square IHP SG13G2 die with a ring of 75 wire-bond pads, 55 for signals and 20 for supplies. This document is written for you if you place the chip on a package and a board, bring it up or test it. The pins, registers and data formats are given in *Dongola interface*, and only what integration adds to them is given here. Figures come from *Thirteenth full pass* (commit fb64608), the clean run of release 1.2, unless another source is named. The base layers also hold 86 groups of spare cells for a later change in metal only, which *Dongola implementation*, section *Spare cells*, describes and ``doc/spare_map.rst`` maps.
+Dongola demodulates and decodes Argos-3 high-data-rate bursts for a satellite data-collection instrument (see *Dongola specification*). It is a square IHP SG13G2 die with a ring of 75 wire-bond pads, 55 for signals and 20 for supplies. This document is written for you if you place the chip on a package and a board, bring it up or test it. The pins, registers and data formats are given in *Dongola interface*, and only what integration adds to them is given here. The chip is release 1.3, a change in metal only on the base layers of release 1.2 (section *Release 1.3*). Figures come from *Thirteenth full pass* (commit fb64608), the clean run of release 1.2, unless another source is named. The base layers hold 86 groups of spare cells for changes in metal only, which *Dongola implementation*, section *Spare cells*, describes and ``doc/spare_map.rst`` maps.
 
 Outline
 -------
@@ -151,7 +151,7 @@ Bring the chip up in this order:
 3. Run BIST as described below, before any burst is tracked.
 4. Write any of ``DWELL``, ``THRESHOLD``, ``NEIGHBOURS``, ``DECIMATION``, ``MESSAGE_WORDS``, ``SYNC_TIMEOUT``, ``SYNC_WORD`` and ``LOOP_GAINS`` that you want away from their reset values. Do this while no channel is busy, because some of them act at once.
 5. Write ``IRQ_ENABLE`` for the events that the host wants on ``irq``, such as ``HEADER`` and ``TRAILER``.
-6. Write 0x0003 to ``CONTROL`` to set ``DETECT_EN`` and ``TRACK_EN``, then start the strobes on the sample port.
+6. Write 0x0003 to ``CONTROL`` to set ``DETECT_EN`` and ``TRACK_EN``, then start the strobes on the sample port. Write 0x0007 instead if the host keeps its drop sums with ``READ_CLEARS``.
 7. Check that ``STATUS`` bit 3 shows frames running, that ``STROBE_DROPS`` stays 0 and that ``FRAME_HWM`` stays under 300. Apply ``pps`` and check that ``SECONDS`` counts.
 
 The registers and their reset values are listed in *Dongola interface*, section "Registers", and the order in which register writes take effect in section "Where requests meet".
@@ -161,7 +161,7 @@ Memory BIST
 
 BIST runs March C- on all 14 memories at once, at the core clock. Run it as follows:
 
-1. Write ``CONTROL`` with bit 10 (``BIST_START``) set. Bits 0 and 1 of the same write set ``DETECT_EN`` and ``TRACK_EN``, so write 0x0400 to run BIST with detection and tracking stopped.
+1. Write ``CONTROL`` with bit 10 (``BIST_START``) set. Bits 0 to 2 of the same write set ``DETECT_EN``, ``TRACK_EN`` and ``READ_CLEARS``, so write 0x0400 to run BIST with detection and tracking stopped, or 0x0404 to keep ``READ_CLEARS`` set.
 2. Wait until ``STATUS`` bit 1 (done) is set, or set ``IRQ_ENABLE`` bit 5 beforehand and wait for ``irq``. From idle, BIST takes 5,141 ``clk`` cycles, 43.8 us at 8.51 ns (*Dongola specification*, section "BIST sequence"). A running frame and the decoder's queued work are finished first.
 3. Read ``STATUS`` bit 2. It is set when every memory passed. Otherwise ``BIST_FAIL`` names the memories that failed.
 4. Write 0x0020 to ``IRQ_STATUS`` to clear ``BIST_DONE``.
@@ -253,6 +253,22 @@ For each output, the table gives the latest time after the edge at which the new
 The table comes from sign-off's timing of *Thirteenth full pass* (commit fb64608). Sign-off's output hold of the message port at the fast corner is +0.170 ns in release 1.2 (``msg_valid``), against +0.013 ns in release 1.1, where the ``msg_clk`` pad hung below two tree levels of its own (*Twelfth full pass*, section *Message port hold at the fast corner*). It now hangs from one buffer beside the message clock mux, as in release 1.0. Check your receiver's hold time and the board's skew between ``msg_clk`` and ``msg_data`` against this figure. Sign-off's reports give the slack of the message paths but the arrival times of only the worst few, so ``scripts/message_timing.py`` times the message port again in OpenSTA from the same final database, the parasitics that sign-off extracted and the same constraints in mode ``func``, one corner at a time. It fails unless its slack on every message path agrees with sign-off's within 1 ps. Run ``make message-timing`` to rebuild the table from a finished build.
 
 .. include:: message_timing.rst
+
+Release 1.3
+-----------
+
+Release 1.3 adds one function to release 1.2. A new bit, ``CONTROL.READ_CLEARS``, lets a read of a drop register clear it, so that the host can keep lossless sums of the drops (*Dongola interface*, sections "Registers" and "Drop sums"). The bit resets to 0, and with it at 0 the chip behaves exactly as release 1.2.
+
+The change is made in metal only. Release 1.3 keeps the base layers of release 1.2 and connects spare cells that they already hold, so no cell is added, moved, resized or removed. Only the masks of Metal1 to Metal4 and Via1 to Via3 are made again. Every base layer and every layer from Metal5 up, including the memories' straps and the core power grid, is that of release 1.2.
+
+The following are unchanged from release 1.2, so your package, bond plan and board need no change:
+
+- the pinout and the pad order,
+- the die and core outline and the analog keep-out square,
+- the macro places and the supply pads,
+- the reset value of every register and the ``ID`` value 0xD06A.
+
+The new register bit is a spare flop that joins a scan chain, so take the chain lengths of section *Scan test* and any scan patterns again from the release 1.3 database. The hand-off views, the message port timing, the power and IR tables, the pad order table and the spare map are regenerated from the ECO database of release 1.3, and the spare map marks the groups that the change uses.
 
 Hand-off views
 --------------

@@ -158,7 +158,7 @@ The SPI slave uses mode 0: ``spi_mosi`` is sampled on the rising edge of ``spi_s
      - 1, address (7 bits), 8 dummy bits
      - low for 16 bits, then data (16 bits)
 
-A write takes effect after its 24th bit. A write frame that ends earlier has no effect. Bits after the end of an access are ignored. A read is taken by the core at the end of its address byte, so the 8 dummy bits leave the core at least 90 ``clk`` cycles to return the data. Reads have no side effect, except that reading ``SECONDS`` copies the sample count into ``TIME_LOW`` and ``TIME_HIGH``. Frames can follow each other with ``spi_cs_n`` high for one ``spi_sclk`` period.
+A write takes effect after its 24th bit. A write frame that ends earlier has no effect. Bits after the end of an access are ignored. A read is taken by the core at the end of its address byte, so the 8 dummy bits leave the core at least 90 ``clk`` cycles to return the data. Reads have no side effect, except that reading ``SECONDS`` copies the sample count into ``TIME_LOW`` and ``TIME_HIGH``, and that a read of a drop register clears it while ``CONTROL.READ_CLEARS`` is set. Frames can follow each other with ``spi_cs_n`` high for one ``spi_sclk`` period.
 
 Registers
 ---------
@@ -182,7 +182,7 @@ Registers are 16 bits wide. Unused bits read 0 and ignore writes. An address tha
      - ``CONTROL``
      - R/W
      - 0x0000
-     - bit 0 ``DETECT_EN``, bit 1 ``TRACK_EN``; writing 1 to bit 8 ``DATAPATH_RESET``, bit 9 ``SAMPLE_RESET`` or bit 10 ``BIST_START`` starts that action, and these bits read 0
+     - bit 0 ``DETECT_EN``, bit 1 ``TRACK_EN``, bit 2 ``READ_CLEARS``, with which a read of ``STROBE_DROPS``, ``CHANNEL_DROPS`` or ``CHUNK_DROPS`` clears that register; writing 1 to bit 8 ``DATAPATH_RESET``, bit 9 ``SAMPLE_RESET`` or bit 10 ``BIST_START`` starts that action, and these bits read 0
    * - 0x02
      - ``STATUS``
      - R
@@ -250,17 +250,17 @@ Registers are 16 bits wide. Unused bits read 0 and ignore writes. An address tha
      - longest frame since the last clear, in ``clk`` cycles
    * - 0x10
      - ``STROBE_DROPS``
-     - R, write clears
+     - R, write clears, read clears with ``READ_CLEARS``
      - 0x0000
      - strobes dropped while a frame was running, saturating
    * - 0x11
      - ``CHANNEL_DROPS``
-     - R, write clears
+     - R, write clears, read clears with ``READ_CLEARS``
      - 0x0000
      - candidates dropped because no channel was free or their lane kept 4 stronger candidates in that dwell, saturating; nothing is counted while ``TRACK_EN`` is 0
    * - 0x12
      - ``CHUNK_DROPS``
-     - R, write clears
+     - R, write clears, read clears with ``READ_CLEARS``
      - 0x0000
      - header and data chunks dropped because the FIFO was full, saturating
    * - 0x13
@@ -306,10 +306,25 @@ Registers are 16 bits wide. Unused bits read 0 and ignore writes. An address tha
 
 Memory bits in ``BIST_FAIL``: bits 0 to 3 sample buffer banks 0 to 3, bits 4 to 7 bin banks of lanes 0 to 3, bit 8 channel state, bit 9 path metrics, bits 10 to 13 survivor banks 0 to 3.
 
+``READ_CLEARS`` is new in release 1.3. With it at 0, its reset value, a read leaves every drop register as it was and the chip behaves exactly as release 1.2. With it at 1, a read of a drop register clears that register in the cycle in which the core takes the read, in the same way as a clearing write, and returns the value from before the clear. A write still clears a drop register with the bit at either value. ``FRAME_HWM`` is cleared by a write only, whatever the bit. It is a high-water mark rather than a sum, and its clear reaches the sample buffer one cycle after the access, so a clear on a read would lose a frame that ends in the read's cycle.
+
+``ID`` reads 0xD06A in both releases. To tell release 1.3 from release 1.2, write bit 2 of ``CONTROL`` and read it back. Release 1.2 returns it as 0.
+
 Interrupts
 ----------
 
 ``irq`` is high while any bit of ``IRQ_STATUS`` is set whose bit in ``IRQ_ENABLE`` is set. ``HEADER`` and ``TRAILER`` are set when such a chunk enters the FIFO, so the host can wait for bursts without polling. Write 1 to a bit of ``IRQ_STATUS`` to clear it. An event in the same cycle as the clearing write sets the bit again, so no event is lost.
+
+Drop sums
+---------
+
+Each drop register counts from its last clear. If you clear a register with a write after reading it, every drop that arrives between the read and the write is lost from your sums, because the read and the clearing write are two SPI frames apart. To keep lossless sums, set ``READ_CLEARS`` once and add every value that you read to your running sum:
+
+1. Write ``CONTROL`` with bit 2 set, for example 0x0007 with detection and tracking running.
+2. Read ``STROBE_DROPS``, ``CHANNEL_DROPS`` and ``CHUNK_DROPS`` at regular intervals and add each value to its sum. Each read returns the drops since the previous read, and a drop in the cycle of the read is kept for the next one.
+3. Keep bit 2 set in every later write of ``CONTROL``, such as a BIST start (0x0404) or a datapath reset, because a write with bit 2 at 0 turns read-to-clear off.
+
+With the bit set, every read of a drop register consumes its count. Route all such reads through the code that keeps the sums, and do not read the registers for display elsewhere. The core takes a read at the end of its address byte, so a read frame that is cut short after that byte, or whose data is corrupted on the way, clears the register and loses its count. Read each register often enough that it cannot reach 0xFFFF, since drops beyond that are not counted.
 
 Resets
 ------
@@ -380,5 +395,9 @@ Several requests can meet on one resource. The outcome in each case is fixed:
      - ignored
    * - ``IRQ_STATUS`` cleared in the cycle of a new event
      - the bit stays set
-   * - a drop register cleared in the cycle of a new drop
-     - the register reads 1 afterwards
+   * - a drop register cleared in the cycle of a new drop, by a write or by a read with ``READ_CLEARS`` set
+     - the register reads 1 afterwards; a clearing read returns the count without that drop
+   * - a write to a drop register while ``READ_CLEARS`` is set
+     - the register is cleared as by a write with the bit at 0; the core takes one SPI access at a time, so a read clear and a write clear never fall in the same cycle
+   * - a read of ``FRAME_HWM`` while ``READ_CLEARS`` is set
+     - the value is returned and kept; only a write clears it

@@ -125,7 +125,7 @@ Because ``state_read`` comes one cycle after the ``STATE_ADDRESS`` write, ``stat
 
 A ``SECONDS`` read returns ``time_seconds`` and copies ``time_samples`` into the ``TIME_LOW`` and ``TIME_HIGH`` register at the same edge, so the three values belong to the same sample.
 
-The drop counters add 1 for each one-cycle pulse on ``strobe_drop``, ``channel_drop`` and ``chunk_drop`` and stop at 0xFFFF. A write clears the counter. A pulse in the cycle of the clearing write is counted, so the counter then reads 1. In the same way, an event in the cycle of a write-1-to-clear of ``IRQ_STATUS`` sets its bit again.
+The drop counters add 1 for each one-cycle pulse on ``strobe_drop``, ``channel_drop`` and ``chunk_drop`` and stop at 0xFFFF. A write clears the counter, and so does a read while ``read_clears`` (``CONTROL`` bit 2, new in release 1.3) is set. The clear term of each counter drives both its clock gate enable and its data select. A clearing read loads ``register_rdata`` with the count from before the clear at the same edge. A pulse in the cycle of the clear is counted, so the counter then reads 1. ``hwm_clear`` still comes from a write only, because it is registered and reaches the sample buffer a cycle late. In the same way, an event in the cycle of a write-1-to-clear of ``IRQ_STATUS`` sets its bit again.
 
 The ``LOOP_GAINS`` reset value is the localparam ``LOOP_GAINS_RESET`` in ``rtl/dongola_registers.sv``, 0x4317, the tracker's defaults.
 
@@ -176,7 +176,7 @@ Clock gating
      - their event or access strobe
      - counters, ``IRQ_STATUS``, the time copy, the state word, ``register_rdata``
 
-The message root gate opens one cycle after a source raises its valid bit. Nothing is lost, because every source holds its valid bit until ready. The flops that must see every cycle stay ungated: ``active``, the ``clk`` copy of the read pointer, the ``msg_clock`` copy of the write pointer, ``msg_valid``, the SPI bit counter and ``live``, the request synchronizer, and the register unit's one-cycle pulses and ``irq``. They are 30 of the 720 flops of the three units. The SPI slave and the register unit have no root gate, because their ungated flops are exactly those that must see every cycle, and every other flop sits behind the gate of its own strobe.
+The message root gate opens one cycle after a source raises its valid bit. Nothing is lost, because every source holds its valid bit until ready. The flops that must see every cycle stay ungated: ``active``, the ``clk`` copy of the read pointer, the ``msg_clock`` copy of the write pointer, ``msg_valid``, the SPI bit counter and ``live``, the request synchronizer, and the register unit's one-cycle pulses and ``irq``. They are 30 of the 721 flops of the three units. The SPI slave and the register unit have no root gate, because their ungated flops are exactly those that must see every cycle, and every other flop sits behind the gate of its own strobe.
 
 Note that the gates are the only enables of most of these flops. With ``test_mode`` high every gate is open, so the units work functionally only with ``test_mode`` low.
 
