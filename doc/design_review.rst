@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in it and who worked concrete cases through it. Each row gives the failing case, its severity, the change that answers it and the test or run that covers it. Rows 1 to 16 are the findings of the first review. Rows 17 to 22 come from a second reading of the plan and the requirements, and were settled in the specification before the RTL was written. Row 23 was found when the first lanes were synthesized, and changes the detector's structure. Rows 24 to 27 are the review of the clock tree plan of release 1.1 (*Dongola implementation*, section *Clock structure*) before it was taken up, and rows 28 to 39 come from a second reviewer who worked concrete cases through that plan on a clock tree stage database before its first full run. Rows 40 to 44 are the review of the spare cell and margin plan of release 1.2, read against the flow of release 1.1 and its run records before any design work.
+The plan was reviewed before design work by reviewers who had no part in it and who worked concrete cases through it. Each row gives the failing case, its severity, the change that answers it and the test or run that covers it. Rows 1 to 16 are the findings of the first review. Rows 17 to 22 come from a second reading of the plan and the requirements, and were settled in the specification before the RTL was written. Row 23 was found when the first lanes were synthesized, and changes the detector's structure. Rows 24 to 27 are the review of the clock tree plan of release 1.1 (*Dongola implementation*, section *Clock structure*) before it was taken up, and rows 28 to 39 come from a second reviewer who worked concrete cases through that plan on a clock tree stage database before its first full run. Rows 40 to 44 are the review of the spare cell and margin plan of release 1.2, read against the flow of release 1.1 and its run records before any design work. Rows 45 to 51 are the review of the metal-only change of release 1.3, read against the release 1.2 RTL of the register unit, its scan, spare and floorplan scripts and its run records before any design work.
 
 Bench runs are named as in ``design.json``, and flow and sign-off runs by the title of their run record. Where no run has yet shown a case answered, the row says so and gives the reason.
 
@@ -234,3 +234,38 @@ Bench runs are named as in ``design.json``, and flow and sign-off runs by the ti
      - moderate
      - Spares are placed FIRM. The gates and tie cells are dont_touch, and the flop is not.
      - The clock tree stage completes, and ``make spare-map`` finds all 86 groups complete on the final database, 1,462 cells as inserted (*Thirteenth full pass*).
+   * - 45
+     - The routing round cannot hold the other nets or the upper masks. An incremental route with each touched net's wire destroyed moves neighbouring nets and clock trunks whatever their wire type, a touched net with Metal5 wiring would lose it, and moved clock wires shift hold, which is only +0.075 ns at the fast corner.
+     - serious
+     - Only the 21 touched nets are routed, on Metal1 to Metal4. Every other net is held as special wiring in a scratch session read from the DEF, and the new wiring is spliced into the patched database. A net that only gains a pin keeps its old wire and gets a branch from its nearest old pin, and the other 13 are routed again in full. The patch stage refuses a touched net with wiring above Metal4, and none of the 21 has any. The round was tried on the rebuilt 1.2 database before the first full run.
+     - *Metal-only trial round*: the layer XOR changes Metal1 to Metal4 and Via1 to Via3 only, and sign-off's ``frozen`` holds Via4 to TopMetal2 unchanged. *Fourteenth full pass*: the same on the clean run's GDS, and hold at the fast corner.
+   * - 46
+     - The scan join must follow the clock tree. The ``CONTROL`` field's flops form a tree of their own between lockup latches, and joined beside them the new flop gives its chain 1,642 flops against 1,640.
+     - serious
+     - The new flop joins chain 1 ahead of the field's ``value[0]``, in the field's tree. ``channel_bin[284]`` moves in metal from chain 1 to chain 2 inside the channel manager's root gate tree. The floorplan check runs on the patched database before routing.
+     - The floorplan check on the patched database and the shift simulation on the final one: chains of 1,641, 1,641, 1,641 and 1,640 flops with 43 lockup latches (*Metal-only trial round*; *Fourteenth full pass*).
+   * - 47
+     - A read clear of ``FRAME_HWM`` would lose a frame that ends in the read's cycle, because its clear is a registered pulse that reaches the sample buffer a cycle late.
+     - serious
+     - ``READ_CLEARS`` applies to the three drop counters only, and ``FRAME_HWM`` keeps its write clear, with the reason in *Dongola interface*.
+     - Both runs of ``dongola_read_clears_tb`` read ``FRAME_HWM`` with the bit set and find it kept, on the patched RTL and in gate simulation of the final netlist (*Fourteenth full pass*).
+   * - 48
+     - New loads can land on nets at the kit's fanout limit of 8 (scan enable and reset leaves).
+     - serious
+     - Each new load goes on a net with fewer than eight loads in the 1.2 database, and the patch stage fails otherwise. It reports every touched net's loads before and after.
+     - The patch stage's fanout report: at most 7 loads on any touched net after the change (``reset_tree_1_37``), none of them had 8 before; sign-off's ``electrical`` (*Metal-only trial round*; *Fourteenth full pass*).
+   * - 49
+     - The plan had no antenna step, and ``repair_antennas`` would add diodes, which are base-layer cells.
+     - serious
+     - ``repair_antennas`` is not run. The router's new nets run 1 to about 150 um, on Metal2 to Metal4, to drive-1 gate inputs. The rule of a short last hop on the net's highest layer was not built into the route stage; the stricter deck on the trial GDS decided instead.
+     - Sign-off's ``antenna`` and the stricter antenna deck of sign-off's notes on closing, on the trial GDS (*Metal-only trial round*) and on the clean run's GDS (*Fourteenth full pass*).
+   * - 50
+     - Each counter's clear drives both its clock gate enable and its data select; if synthesis split them, patching one side would break the counter. The new enable paths end at clock gates, which must settle before the early clock edge.
+     - moderate
+     - In the 1.2 netlist each clear is one NOR2 output (``_16_``, ``_17_``, ``_18_``) driving the gate enable and all data selects, so one new strobe into the three NOR2 gates covers both sides with four spare cells. Every touched net is timed at both corners before routing and on the routed database.
+     - The patch stage's path table, worst setup +2.476 ns and hold +0.148 ns over the touched nets on the routed database; ``equiv`` of the final netlist against the patched RTL's netlist (*Metal-only trial round*; *Fourteenth full pass*).
+   * - 51
+     - The checks dropped spares by name, so a used spare flop would fail "every scan flop once" and the shift count, and using neighbouring groups could leave registers more than 200 um from a complete group.
+     - moderate
+     - The floorplan, shift and gating checks and the spare map tell used from unused spares by their connections. The change takes one group, ``spare_5_5``, chosen with the spare map's distance table.
+     - The own checks on the final database and ``make spare-map``: 85 complete groups, farthest register 179.5 um from a complete group (``u_message``), ``u_registers`` 166.6 um (*Metal-only trial round*; *Fourteenth full pass*).
