@@ -15,8 +15,6 @@ os.makedirs(out, exist_ok=True)
 flow = os.path.dirname(os.path.abspath(__file__))
 LAYERS = ("Metal1", "Metal2", "Metal3", "Metal4")
 GUIDE_MARGIN = 10.0
-PIN_MARGIN = 300
-HOLE_CLEARANCE = 0.5
 
 # Read the patched design from its DEF
 # The router crashes on a database read from an .odb here, so this session starts from the DEF, and only the new
@@ -56,9 +54,10 @@ del text
 
 # Turn a net's wire into special wiring
 # The router takes special wiring as fixed shapes, so held nets keep every shape. It skips a routed net's own special
-# wiring, also for other nets, so a branch net's old shapes go to a special net of their own, except those at its old
-# pin: there the router must reach the pin as before, and the splice drops a via it doubles.
-def hold(net, owner=None, keep_near=None, kept=None):
+# wiring, also for other nets, so a branch net's old shapes go to a special net of their own, except those that touch
+# its old pin: there the router must reach the pin as before, and the splice drops a via it doubles. Shapes kept any
+# wider let another new wire run over them.
+def hold(net, owner=None, keep_near=None):
     wire = net.getWire()
     if wire is None:
         return 0
@@ -67,8 +66,6 @@ def hold(net, owner=None, keep_near=None, kept=None):
     def swire_for(box):
         mine = owner is None or (keep_near is not None and box.xMin() <= keep_near.xMax() and keep_near.xMin() <= box.xMax()
                                                and box.yMin() <= keep_near.yMax() and keep_near.yMin() <= box.yMax())
-        if mine and kept is not None:
-            kept.append(box)
         target = net if mine else owner
         if target.getName() not in swires:
             swires[target.getName()] = odb.dbSWire_create(target, "ROUTED")
@@ -114,7 +111,6 @@ print(f"metal_route: {held} nets held, {shapes} shapes", flush=True)
 
 # Keep only the branch's two pins on each branch net
 # The router joins the new pin to the nearest old one.
-kept_boxes = {}
 for name, anchors in sorted(plan["branch"].items()):
     net = block.findNet(name)
     keep = set(anchors) | set(anchors.values())
@@ -122,10 +118,8 @@ for name, anchors in sorted(plan["branch"].items()):
     owner.setSpecial()
     anchor_inst, anchor_pin = sorted(set(anchors.values()))[0].rsplit("/", 1)
     pin_box = block.findInst(anchor_inst).findITerm(anchor_pin).getBBox()
-    near = odb.Rect(pin_box.xMin() - PIN_MARGIN, pin_box.yMin() - PIN_MARGIN, pin_box.xMax() + PIN_MARGIN,
-                    pin_box.yMax() + PIN_MARGIN)
-    kept_boxes[name] = []
-    shapes = hold(net, owner, near, kept_boxes[name])
+    near = odb.Rect(pin_box.xMin(), pin_box.yMin(), pin_box.xMax(), pin_box.yMax())
+    shapes = hold(net, owner, near)
     for iterm in list(net.getITerms()):
         if f"{iterm.getInst().getName()}/{iterm.getMTerm().getName()}" not in keep:
             iterm.disconnect()
@@ -134,36 +128,14 @@ for name, anchors in sorted(plan["branch"].items()):
     print(f"metal_route: branch {name}: {shapes} shapes held, {' and '.join(sorted(keep))}", flush=True)
 
 # Give each routed net guides over its pins
-# The router would run other nets over a branch net's kept shapes at its old pin, so every other net's guides leave
-# them out, with the layers' spacing to spare.
-def cut(rect, hole):
-    if not (hole.xMin() < rect.xMax() and rect.xMin() < hole.xMax() and hole.yMin() < rect.yMax()
-            and rect.yMin() < hole.yMax()):
-        return [rect]
-    pieces = [odb.Rect(rect.xMin(), rect.yMin(), hole.xMin(), rect.yMax()),
-              odb.Rect(hole.xMax(), rect.yMin(), rect.xMax(), rect.yMax()),
-              odb.Rect(max(rect.xMin(), hole.xMin()), rect.yMin(), min(rect.xMax(), hole.xMax()), hole.yMin()),
-              odb.Rect(max(rect.xMin(), hole.xMin()), hole.yMax(), min(rect.xMax(), hole.xMax()), rect.yMax())]
-    return [piece for piece in pieces if piece.xMax() > piece.xMin() and piece.yMax() > piece.yMin()]
-
-
 margin = int(GUIDE_MARGIN * dbu)
-clearance = int(HOLE_CLEARANCE * dbu)
 for name in sorted(routed):
     net = block.findNet(name)
     box = net.getTermBBox()
-    rects = [odb.Rect(box.xMin() - margin, box.yMin() - margin, box.xMax() + margin, box.yMax() + margin)]
-    for other, boxes in sorted(kept_boxes.items()):
-        if other == name:
-            continue
-        for kept in boxes:
-            hole = odb.Rect(kept.xMin() - clearance, kept.yMin() - clearance, kept.xMax() + clearance,
-                            kept.yMax() + clearance)
-            rects = [piece for rect in rects for piece in cut(rect, hole)]
+    rect = odb.Rect(box.xMin() - margin, box.yMin() - margin, box.xMax() + margin, box.yMax() + margin)
     for layer_name in LAYERS:
         layer = tech.getDB().getTech().findLayer(layer_name)
-        for rect in rects:
-            odb.dbGuide_create(net, layer, layer, rect, False)
+        odb.dbGuide_create(net, layer, layer, rect, False)
 
 # Route on Metal1 to Metal4
 design.evalTclString(f"""
