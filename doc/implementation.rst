@@ -778,7 +778,7 @@ Stages
 ``make metal`` runs the change on ``build/final/dongola.odb`` into ``build/metal``:
 
 * ``metal-patch`` (``flow/metal_patch.py``) checks that every listed spare is unused and every moved pin is on the net the list names, connects the list, and fails if a new load lands on a net with eight loads or more, or if a net that loses a pin has wiring above Metal4. It writes the fanout of every touched net to ``build/metal/patch/fanout.rpt``. The new and changed paths are then timed at both corners on placement estimates (``build/metal/timing_patch/new_paths.rpt``), and the floorplan check runs on the patched database.
-* ``metal-route`` (``flow/metal_route.py``) routes only the changed nets, on Metal1 to Metal4. The router moves neighbours and clock trunks whatever their wire type, so every other net is held: in a session read from the patched DEF, each unchanged net becomes a special net with its own shapes, patches included. A net that only gains a pin keeps its old wire, and the router joins the new pin to the nearest old one. Its old shapes are held as another special net, since the router takes no account of a routed net's own special wiring, even for other nets, except for the shapes at that old pin, which the router must reach as before. Every other routed net's guides leave those kept shapes out, with 0.5 um to spare, so that no new wire runs over them. A net that loses a pin is routed again in full.
+* ``metal-route`` (``flow/metal_route.py``) routes only the changed nets, on Metal1 to Metal4. The router moves neighbours and clock trunks whatever their wire type, so every other net is held: in a session read from the patched DEF, each unchanged net becomes a special net with its own shapes, patches included. A net that only gains a pin keeps its old wire, and the router joins the new pin to the nearest old one. Its old shapes are held as another special net, since the router takes no account of a routed net's own special wiring, even for other nets. Only the shapes that touch that old pin stay the net's own, so that the router reaches the pin as before. A net that loses a pin is routed again in full.
 * ``metal-splice`` (``flow/metal_splice.py``) writes the router's wiring into the patched database. A branch follows the net's old wire, in an order where each path starts on a point that the wire already holds, and the router's access via is dropped where the old wire has one on the same spot. A doubled via makes a loop, and extraction then leaves the branch behind it off the net.
 * ``metal-finish`` streams, seals and fills the database with the base flow's ``flow/finish.tcl``. Fill is laid tile by tile from the shapes near each tile, so only tiles that the new wiring reaches can change, and only on the metals that it uses.
 * ``metal-timing`` extracts the spliced database, times every touched net at both corners (``build/metal/timing/new_paths.rpt``) and holds the 0.1 ns setup margin with ``flow/final_timing.tcl``.
