@@ -117,3 +117,25 @@ The worst over the 21 nets is +2.476 ns of setup at the slow corner, on the ``CO
 Metal5 and every layer above it, and every base layer, are unchanged.
 
 The stricter antenna deck of sign-off's notes on closing ran on the trial GDS in 37 minutes and found the same single net as on the GDS of *Thirteenth full pass*, at (2320.0, 1717 to 1719) um in ``u_message``, with a cumulative ratio of 200.9 against 200, and no other. ``repair_antennas`` was not run.
+
+Sign-off
+--------
+
+``signoff run signoff/dongola_eco.toml`` on round 7's databases, with the trial's build folder in place of ``build``, ended at 06:31 after 75 minutes (excerpt)::
+
+    PASS  bench        13 of 13 items passed, 53 s
+    PASS  equiv        6 of 6 items passed, 176 s
+    PASS  slack        78 of 78 items passed, 200 s
+    PASS  frozen       13 of 13 items passed, 325 s
+    PASS  routing      5 of 5 items passed, 808 s
+    PASS  gatesim      16 of 16 items passed, 1055 s
+    PASS  rtl          6 of 6 items passed, 1363 s
+    PASS  lvs          26 of 26 items passed, 1964 s
+    PASS  drc          3 of 3 items passed, 4131 s
+    ERROR record       0 of 1 items passed, 0 s
+            error run: runs/signoff.csv has no row for dongola_eco: run once with --record, and commit it
+    SIGNOFF FAIL dongola_eco (not signed off): 30 passed; failed: record; not applicable: rebuilt, levels, faults
+
+Every check but ``record`` passed. ``record`` compares a run with the recorded figures of the configuration, and ``signoff/dongola_eco.toml`` has none until a run with ``--record``, which ``make signoff`` makes. The figures: ``nets_rerouted`` 22 (the 21 touched nets and the spare flop's tie net, which lost its wire), cells added, removed, moved and resized 0, hold +0.0747 ns, clock slew at typical 117.31 ps, port skew 0.422 ns, power 32.79 mW and IR drop 0.465%, each equal to release 1.2's to the digits shown. ``gatesim`` ran both runs of ``dongola_read_clears_tb`` on the final netlist, and ``equiv`` proved the final netlist against the patched RTL's netlist.
+
+Not done in this round: ``make own-checks`` on the ECO database beyond the floorplan check on the patched database, ``make views``, and the hand-off tables. This round is not a clean run, so its figures are no release figures.

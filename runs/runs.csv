@@ -30,3 +30,4 @@ twelfth full pass (one clean run),e48a694,GDS and full sign-off (SIGNOFF PASS; l
 release 1.1 (signoff run --release on the twelfth pass databases),97f6215,full sign-off with release bars (SIGNOFF PASS; lock compared; record 22 of 22),0.000 (latch borrowing; registers +0.107),0.00,+0.013 (met in every mode and corner),0,0,4105000,38310,release_1_1.rst
 trial of 90daaad with fb64608's reset tree step (from release 1.1's placed database; signoff --only clocks slack electrical power),90daaad,GDS and signoff --only clocks slack electrical power (all four PASS); databases and GDS equal to the thirteenth pass's,0.000 (latch borrowing; registers +0.151),0.00,+0.075 (met in every mode and corner),,,4105000,38310,thirteenth_full_pass.rst
 thirteenth full pass (one clean run),fb64608,GDS and full sign-off (SIGNOFF PASS; lock compared; own scripts pass),0.000 (latch borrowing; registers +0.151),0.00,+0.075 (met in every mode and corner),0,0,4105000,38310,thirteenth_full_pass.rst
+metal-only trial round 7 (make metal of 2c53713 on the thirteenth pass final database; signoff/dongola_eco.toml without --record),2c53713,GDS of the metal-only change and full sign-off (30 checks pass; record has no row yet),0.000 (latch borrowing; registers at least +0.1 in the flow extraction),0.00,+0.075 (met in every mode and corner),0,0,4105000,38310,metal_trial_round.rst

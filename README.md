@@ -26,7 +26,9 @@ Every figure in this table comes from *Metal-only trial round*, round 7 (commit 
 | fanout of touched nets | none | at most 8 | at most 7 (`reset_tree_1_37`) |
 | scan chains | 1,641/1,641/1,640/1,640, 43 latches | within one flop, 43 latches | 1,641/1,641/1,641/1,640, 43 latches (floorplan check on the patched database) |
 | touched nets' timing, flow extraction | none | every new and changed path reported at both corners | worst setup +2.476 ns (slow), hold +0.148 ns (fast), in `build/metal/timing/new_paths.rpt` |
-| sign-off | 29 checks | SIGNOFF PASS of `signoff/dongola_eco.toml` in one clean run | TRIAL_VERDICT |
+| register setup; hold; clock slew at typical; port skew in `capture` | +0.1505 ns; +0.0747 ns; 117.3 ps; 0.422 ns | at least 0.1 ns; met; at most 140 ps; met | every register at least 0.1 ns in the flow's extraction, sign-off's `slack` 78 of 78; +0.0747 ns; 117.3 ps; 0.422 ns |
+| power, IR drop | 32.79 mW with pads, 0.465% | as 1.2 | 32.79 mW, 0.465% |
+| sign-off | 29 checks | SIGNOFF PASS of `signoff/dongola_eco.toml` in one clean run | 30 checks pass, `drc` and `lvs` included, `nets_rerouted` 22, cells added, removed, moved and resized 0; `record` fails for want of a recorded row, which only a `--record` run of the clean run writes |
 
 | antenna: sign-off's; stricter deck | pass; one net at 200.9 | pass; no other net | pass; the same one net at 200.9, no other |
 
