@@ -8,7 +8,7 @@ The routed chip of *Thirteenth full pass* (commit fb64608). From the bottom: the
 
 Release 1.2 is commit e19b195 (git tag `v1.2`), on which `signoff run --release` passed with the databases of *Thirteenth full pass* (*Release 1.2* in `runs/`). Its RTL, constraints and flow stages are those of fb64608, the commit that the thirteenth pass built in one clean `make signoff`, and it adds that run's recorded figures and stage checksums. The run record, the regenerated tables, the release record and the `signoff/pending` row of the missed target followed in documentation commits. Release 1.1 is commit 97f6215 (tag `v1.1`, *Release 1.1*) and release 1.0 is commit 33f89f5 (tag `v1.0`, *Release 1.0*); both stay buildable from their commits. The three releases share the RTL, the pinout, the pad order, the outline and the macro places.
 
-Release 1.3 is under way and not yet released. It adds `CONTROL.READ_CLEARS` (*Dongola interface*) in metal only, on the base layers of release 1.2, and its flow, test, sign-off configuration and documents are in place. The stages have been tried on release 1.2's database and signed off there (*Metal-only trial round*), but the one clean `make signoff` and the release run that release 1.3 needs have not been made. Until then the released chip is release 1.2, and the figures below are release 1.2's. `rtl/`, `tb/` and `model/` stay release 1.2's; release 1.3's RTL is `rtl/` with `eco/rtl.patch` applied, which `make eco-source` does in the build folder.
+Release 1.3 is under way and not yet released. It adds `CONTROL.READ_CLEARS` (*Dongola interface*) in metal only, on the base layers of release 1.2, and its flow, test, sign-off configuration and documents are in place. The stages have been tried on release 1.2's database, where every check of `signoff/dongola_eco.toml` passed except the comparison with recorded figures, which waits for a `--record` run (*Metal-only trial round*). The one clean `make signoff` and the release run that release 1.3 needs have not been made. Until then the released chip is release 1.2, and the figures below are release 1.2's. `rtl/`, `tb/` and `model/` stay release 1.2's; release 1.3's RTL is `rtl/` with `eco/rtl.patch` applied, which `make eco-source` does in the build folder.
 
 ## Release 1.3 in progress: READ_CLEARS in metal only
 
