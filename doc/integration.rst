@@ -268,7 +268,7 @@ The following are unchanged from release 1.2, so your package, bond plan and boa
 - the macro places and the supply pads,
 - the reset value of every register and the ``ID`` value 0xD06A.
 
-The new register bit is a spare flop that joins a scan chain, so take the chain lengths of section *Scan test* and any scan patterns again from the release 1.3 database. The hand-off views, the message port timing, the power and IR tables, the pad order table and the spare map are regenerated from the ECO database of release 1.3, and the spare map marks the groups that the change uses.
+The new register bit is a spare flop that joins a scan chain, so take the chain lengths of section *Scan test* and any scan patterns again from the release 1.3 database. The hand-off views, the message port timing, the power and IR tables, the pad order table, the spare map and the list of changed masks are taken from the release 1.3 database once release 1.3 is made. Until then the tables in this document and beside it are those of release 1.2.
 
 Hand-off views
 --------------
