@@ -32,7 +32,7 @@ Every figure in this table comes from *Metal-only trial round*, round 7 (commit 
 
 | antenna: sign-off's; stricter deck | pass; one net at 200.9 | pass; no other net | pass; the same one net at 200.9, no other |
 
-Not yet measured: every figure of the clean run, the own scripts on the release 1.3 database, and the hand-off tables and views from it. CI passed in 15 min 31 s at 5dada3c (local run of `.ci/run` from a clean clone with an empty HOME, on a machine busy with the trial's sign-off).
+Not yet measured: every figure of the clean run, the own scripts on the release 1.3 database, and the hand-off tables and views from it. CI passed in 9 min 17 s at 47fb09f (local run of `.ci/run` from a clean clone with an empty HOME; 15 min 31 s at 5dada3c while the trial's sign-off shared the machine).
 
 ## Release 1.2: spare cells and the margins of 1.1
 
