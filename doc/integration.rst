@@ -119,8 +119,8 @@ Reset sequence
 1. Hold ``rst_n`` low while the supplies come up, and keep ``test_mode`` and ``scan_en`` low.
 2. Start ``clk``, then raise ``rst_n``. The core reset is released on the second ``clk`` edge after ``rst_n`` rises, and the datapath reset one edge later.
 3. The message port leaves reset two ``msg_clk`` edges after the datapath. ``msg_valid`` stays low and ``msg_data`` reads 0 until the first byte is sent.
-4. The capture side of the sample port leaves reset on the second ``samp_clk`` edge after the sample reset is released. Strobes before that are ignored.
-5. Begin the first SPI frame only after the core reset is released, for example 1 us after ``rst_n`` rises. A frame that begins during the reset is discarded, and the next frame is carried out normally.
+4. The capture side of the sample port leaves reset on the second ``samp_clk`` edge after the sample reset is released. Strobes up to and including that edge are ignored.
+5. Begin the first SPI frame only after the core reset is released, for example 1 us after ``rst_n`` rises. An SPI frame whose first rising ``spi_sclk`` edge comes while the chip is in reset is discarded, even if the reset ends during the frame, and the next frame is carried out normally.
 
 The register-driven resets of the datapath and of the sample interface, and what each reset keeps, are given in *Dongola interface*, section "Resets".
 
@@ -161,7 +161,7 @@ Memory BIST
 
 BIST runs March C- on all 14 memories at once, at the core clock. Run it as follows:
 
-1. Write ``CONTROL`` with bit 10 (``BIST_START``) set. Bits 0 to 2 of the same write set ``DETECT_EN``, ``TRACK_EN`` and ``READ_CLEARS``, so write 0x0400 to run BIST with detection and tracking stopped, or 0x0404 to keep ``READ_CLEARS`` set.
+1. Write ``CONTROL`` with bit 10 (``BIST_START``) set. Bits 0 to 2 of the same write set ``DETECT_EN``, ``TRACK_EN`` and ``READ_CLEARS``, so write 0x0400 to run BIST with detection and new assignments stopped, or 0x0404 to keep ``READ_CLEARS`` set.
 2. Wait until ``STATUS`` bit 1 (done) is set, or set ``IRQ_ENABLE`` bit 5 beforehand and wait for ``irq``. From idle, BIST takes 5,141 ``clk`` cycles, 43.8 us at 8.51 ns (*Dongola specification*, section "BIST sequence"). A running frame and the decoder's queued work are finished first.
 3. Read ``STATUS`` bit 2. It is set when every memory passed. Otherwise ``BIST_FAIL`` names the memories that failed.
 4. Write 0x0020 to ``IRQ_STATUS`` to clear ``BIST_DONE``.

@@ -182,7 +182,7 @@ Registers are 16 bits wide. Unused bits read 0 and ignore writes. An address tha
      - ``CONTROL``
      - R/W
      - 0x0000
-     - bit 0 ``DETECT_EN``, bit 1 ``TRACK_EN``, bit 2 ``READ_CLEARS``, with which a read of ``STROBE_DROPS``, ``CHANNEL_DROPS`` or ``CHUNK_DROPS`` clears that register; writing 1 to bit 8 ``DATAPATH_RESET``, bit 9 ``SAMPLE_RESET`` or bit 10 ``BIST_START`` starts that action, and these bits read 0
+     - bit 0 ``DETECT_EN``, bit 1 ``TRACK_EN``, bit 2 ``READ_CLEARS``, with which a read of ``STROBE_DROPS``, ``CHANNEL_DROPS`` or ``CHUNK_DROPS`` clears that register; candidates are assigned to channels while ``TRACK_EN`` is set, and busy channels are tracked to their end whatever its value; writing 1 to bit 8 ``DATAPATH_RESET``, bit 9 ``SAMPLE_RESET`` or bit 10 ``BIST_START`` starts that action, and these bits read 0
    * - 0x02
      - ``STATUS``
      - R
@@ -357,9 +357,9 @@ Resets
 
 No port accepts a transfer while the logic behind it is in reset:
 
-- Strobes during a chip, datapath or sample-interface reset are ignored. The first strobe after the reset ends starts a frame normally. A frame that has started when a sample-interface reset begins runs to its end with its own sample, since the sample-interface reset does not reach the frame logic. A strobe whose sample has crossed into ``clk`` but whose frame has not yet started, in the last two ``clk`` cycles before the reset begins, is lost and not counted. After a datapath reset, the detector starts a new dwell with that frame, and the first dwell's dump produces no candidates.
+- Strobes during a chip, datapath or sample-interface reset are ignored and not counted. The first strobe after the reset ends starts a frame normally. A frame that has started when a sample-interface reset begins runs to its end with its own sample, since the sample-interface reset does not reach the frame logic. For a sample-interface reset requested in cycle t (low in t+1 to t+4), a strobe whose frame cycle -1 falls in t+1 to t+4 is lost and not counted, and one whose cycle -1 is t or earlier runs its frame. For a datapath reset requested in cycle t, a strobe whose cycle -1 is t is lost and not counted. After a datapath reset, the detector starts a new dwell with the first frame that runs, and the first dwell's dump produces no candidates.
 - ``msg_valid`` is low during a chip or datapath reset, and the FIFO is empty after it. A chunk that was partly sent is lost. The first byte after the reset is the tag of a new chunk.
-- An SPI frame that starts while the chip is in reset is discarded, even if the reset ends during the frame. The first frame that starts after the reset is carried out normally. A frame cut short by ``spi_cs_n`` has no effect, and the next frame is carried out normally.
+- An SPI frame whose first rising ``spi_sclk`` edge comes while the chip is in reset is discarded, even if the reset ends during the frame. The first frame that starts after the reset is carried out normally. A frame cut short by ``spi_cs_n`` has no effect, and the next frame is carried out normally.
 
 Where requests meet
 -------------------

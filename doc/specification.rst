@@ -13,7 +13,7 @@ A burst is binary phase-shift keyed. Bit 0 is sent as +A and bit 1 as -A, at 9,6
 1. a preamble of unmodulated carrier (symbols of bit 0), long enough to span at least two dwells,
 2. a timing pattern of 32 alternating symbols, bit 1 first, which gives the symbol-timing loop its transitions,
 3. the 16-symbol sync word of ``SYNC_WORD``, first symbol from bit 15,
-4. the message of 32 x ``MESSAGE_WORDS`` bits followed by 6 zero tail bits, coded by the rate-1/2, K=7 code with generators 171 and 133 (octal). Each message bit gives two symbols, the 171 output first.
+4. the message of 32 x ``MESSAGE_WORDS`` bits followed by 6 zero tail bits, coded by the rate-1/2, K=7 code with generators 171 and 133 (octal). The most significant bit of each generator taps the newest message bit. Each message bit gives two symbols, the 171 output first.
 
 The sync word fixes both the pairing of symbols and the carrier polarity, which the Costas loop leaves open. The tail bits return the coder to state 0, so the decoder knows where the message ends.
 

@@ -71,7 +71,7 @@ The engine can always keep up with the tracker. A symbol arrives at most every 6
 Trellis
 ~~~~~~~
 
-A state holds the last six message bits, the newest in bit 0, so the state after message bit u is ((s << 1) | u) & 63. The expected symbols of a branch are those of ``model/code.py`` for the 7-bit register (s << 1) | u. For expected bits (c0, c1) and soft symbols (q0, q1) the branch metric is
+A state holds the last six message bits, the newest in bit 0, so the state after message bit u is ((s << 1) | u) & 63. The expected symbols of a branch are those of ``model/code.py`` for the 7-bit register (s << 1) | u, in which generator bit 6 - i taps register bit i. For expected bits (c0, c1) and soft symbols (q0, q1) the branch metric is
 
 .. code-block:: text
 

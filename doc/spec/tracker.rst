@@ -159,13 +159,13 @@ A new channel starts with word A holding ``init_frequency`` times 16 in the freq
      - T, two's complement
    * - 56:55
      - AGC vote
-     - 0 none, 1 up, 2 down, 3 fast, left by the last dump
+     - 0 none, 1 up, 2 down, 3 fast, left by an update that closes a decimated value, 0 after every other update
    * - 61:57
      - timing accumulator
      - two's complement, -16 to 15
    * - 63:62
      - timing step
-     - 0 none, 1 shorten, 2 lengthen, left by the last symbol
+     - 0 none, 1 shorten, 2 lengthen, left by the update that closes a symbol, 0 after every other update
 
 Mixer and decimator
 ~~~~~~~~~~~~~~~~~~~
@@ -206,13 +206,13 @@ The AGC keeps the larger magnitude of v_i and v_q between 16 and 31. Each decima
      - shift + 1 (at most 15), vote count 0
    * - 32 to 62
      - up
-     - vote count + 1, or at a count of 3, shift + 1 and count 0 (not at shift 15)
+     - vote count + 1, or at a count of 3, shift + 1 and count 0, but at shift 15 an up vote changes nothing
    * - 16 to 31
      - none
      -
    * - 0 to 15
      - down
-     - vote count - 1, or at a count of -3, shift - 1 and count 0 (not at shift 0)
+     - vote count - 1, or at a count of -3, shift - 1 and count 0, but at shift 0 a down vote changes nothing
 
 The new shift is used from the second update after the vote. A new channel starts at shift 0 and reaches the level of a full-scale burst within about ten decimated values.
 

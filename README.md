@@ -52,8 +52,8 @@ Every figure in this table comes from *Thirteenth full pass*: one `make signoff`
 | clock network power at full load (sign-off's `clock_power_mw`) | 7.46 mW | at most 8.0 mW | 7.58 mW, met |
 | register setup slack, sign-off and the flow's own extraction | +0.1069 ns | at least 0.1 ns | +0.1505 ns in sign-off; at least 0.1 ns at every register in `make final-timing`, met |
 | hold, both corners | +0.0134 ns, 1,340 hold buffers | met, with the hold buffer count | +0.0747 ns (survivor 1's `A_DIN[27]`, fast); 1,231 hold buffers, met |
-| idle and partial load against full load | 8.3%, 10.0% | under 15% and under 30% | 8.3%, 9.9%, met |
-| static IR drop at full load | 0.46% | under 1.6% | 0.465% (VDD and VSS 5.58 mV), met |
+| idle and partial load against full load, typical corner (1.20 V, 25 C) | 8.3%, 10.0% | under 15% and under 30% | 8.3%, 9.9%, met |
+| static IR drop at full load, typical corner (1.20 V, 25 C) | 0.46% | under 1.6% | 0.465% (VDD and VSS 5.58 mV), met |
 | die area, pad order, macro places, scan chains | as 1.1 | unchanged | 7,489,636 um2; pad order and macro places unchanged; chains 1,641/1,641/1,640/1,640 with 43 lockup latches, met |
 | every locked limit, every own script | SIGNOFF PASS | SIGNOFF PASS in one clean run | SIGNOFF PASS, 29 checks, lock 3 of 3; every own script PASS, met |
 | CI | 8 min 58 s | within 20 minutes | 8 min 21 s at 2d9de67 (local run of `.ci/run` from a clean clone with an empty HOME), met |
