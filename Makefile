@@ -4,14 +4,8 @@ include flow/Makefile
 include mk/checks.mk
 include mk/views.mk
 include mk/handoff.mk
-include mk/metal.mk
 
-# Release 1.3 is the metal-only change on the base layers of release 1.2
-SIGNOFF_CONFIG := signoff/dongola_eco.toml
-RELEASE_DB = $(METAL_FINAL)
-RELEASE_GDS = $(METAL_GDS)
-RELEASE_SIGNOFF = $(BUILD)/signoff/eco
-RELEASE_CONFIG = $(SIGNOFF_CONFIG)
+SIGNOFF_CONFIG := signoff/dongola.toml
 
 .PHONY: ci bench cases model-tests
 
@@ -22,8 +16,8 @@ ci: model-tests unit formal bench place check early
 model-tests:
 	python3 tests/model/review_cases.py
 
-# Testbench and the READ_CLEARS test on the changed RTL
-bench: $(ECO_DESIGN)
+# Testbench and the chip's own benches on the RTL
+bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/bench
 
 # Proof that the channel manager's multiplier is clear whenever its step count is

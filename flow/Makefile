@@ -131,18 +131,13 @@ routed-picture: $(FINAL)
 check-final: $(FINAL)
 	python3 scripts/check_floorplan.py $(FINAL) --floorplan $(FLOORPLAN)
 
-# Rebuild the base layers of release 1.2 in the folder that the sign-off configurations name, and check that they are
-# those that release 1.2 signed off before the metal-only change is made on them. Then sign off release 1.3 and run the
-# project's own scripts on its database. This takes hours.
+# Build the chip from an empty folder, sign it off and run the project's own scripts on its database. This takes hours.
 signoff:
 	$(MAKE) -f flow/Makefile clean-flow BUILD=build
-	rm -rf build/eco_source build/eco_synth build/metal
 	$(MAKE) -f flow/Makefile finish BUILD=build
 	$(MAKE) -f flow/Makefile final-timing BUILD=build; status=$$?; \
 	  $(MAKE) -f flow/Makefile stage-checksums BUILD=build || status=1; \
-	  python3 scripts/stage_checksums.py --build build --compare runs/stage_checksums.csv || exit 1; \
-	  $(MAKE) metal eco-synth BUILD=build || exit 1; \
-	  signoff run signoff/dongola_eco.toml --out build/signoff/eco --record || status=1; \
+	  signoff run signoff/dongola.toml --out build/signoff/full --record || status=1; \
 	  $(MAKE) -k own-checks BUILD=build || status=1; \
 	  exit $$status
 

@@ -6,3 +6,9 @@ patience = 4
 synth = "$build/synth/dongola.v"
 odb = "$build/final/dongola.odb"
 gds = "$build/final/dongola.gds"
+
+# Test of READ_CLEARS
+[[extra_bench]]
+top = "dongola_read_clears_tb"
+files = ["tests/chip/dongola_read_clears_tb.sv"]
+plusargs = ["+test=strobe_drops", "+test=dwell_drops"]
