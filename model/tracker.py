@@ -128,7 +128,7 @@ def update(state, sample_i, sample_q, decimation, loop_gains):
         count += 1
     elif state.step == STEP_LENGTHEN:
         count -= 1
-    dump = count >= decimation - 1
+    dump = count >= max(decimation, 1) - 1
     old_shift = state.shift
     old_quarter = state.quarter
     state.count = 0 if dump else count + 1

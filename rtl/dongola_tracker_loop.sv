@@ -124,7 +124,8 @@ module dongola_tracker_loop (
     end
   end
 
-  assign dump_count = signed'({2'b00, decimation}) - 6'sd1;
+  // Take DECIMATION 0 as 1
+  assign dump_count = (decimation == 4'd0) ? 6'sd0 : signed'({2'b00, decimation}) - 6'sd1;
   assign dump_next = count_adjusted >= dump_count;
   assign count_next = dump_next ? 4'd0 : 4'(count_adjusted + 6'sd1);
   assign quarter_next = quarter + {1'b0, dump_next};

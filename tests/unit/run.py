@@ -100,6 +100,9 @@ TRACKER_CASES = [
     for decimation, frames, seed in ((2, 3000, 1), (10, 14000, 2))
 ]
 
+# Compare DECIMATION 0 with 1 over lengthen steps, without the model
+TRACKER_CASES.append(Case("d0", ["+decimation_check"]))
+
 # Channel manager seeds 1 to 12, as the unit author ran them
 CHANNEL_MANAGER_CASES = [
     Case(f"seed{seed}", ["+cases={case}"], [sys.executable, str(UNIT / "channel_manager_tb.py"), "{case}", str(seed)],

@@ -64,6 +64,9 @@ module tracker_tb;
   logic bist_active = 1'b0;
   logic bist_read = 1'b0;
   string case_path;
+  bit decimation_check = 1'b0;
+
+  initial decimation_check = $test$plusargs("decimation_check");
 
   always #4.255 clk = !clk;
 
@@ -108,7 +111,7 @@ module tracker_tb;
 
   // Check every soft symbol against the model
   always @(posedge clk) begin
-    if (rst_n && symbol_valid) begin
+    if (rst_n && symbol_valid && !decimation_check) begin
       if (symbol_index >= symbol_count) begin
         $display("ERROR frame %0d: extra symbol channel %0d soft %0d", frame, symbol_channel, symbol_soft);
         errors++;
@@ -126,7 +129,7 @@ module tracker_tb;
   always @(posedge clk) begin
     if (rst_n && state_valid && bist_read) begin
       bist_read <= 1'b0;
-    end else if (rst_n && state_valid) begin
+    end else if (rst_n && state_valid && !decimation_check) begin
       if (state_data != reads[2*read_index] && state_data != reads[2*read_index+1]) begin
         $display("ERROR frame %0d: state word %02x = %016x, model %016x or %016x",
                  frame, state_address, state_data, reads[2*read_index], reads[2*read_index+1]);
@@ -214,7 +217,207 @@ module tracker_tb;
     end
   endtask
 
-  initial begin
+  // DECIMATION 0 check, run with +decimation_check
+  localparam int CHECK_FRAMES = 1200;
+  localparam int CHECK_CHANNELS = 4;
+  localparam int CHECK_FRAME_CYCLES = 40;
+  localparam int CHECK_AMPLITUDE = 800;
+  localparam int CHECK_PRINTS = 6;
+  localparam logic [1:0] STEP_LENGTHEN = 2'd2;
+
+  logic [63:0] check_words [2][CHECK_FRAMES+1][2*CHECK_CHANNELS];
+  logic [31:0] check_symbols [2][MAX_SYMBOLS];
+  int check_symbol_count [2] = '{0, 0};
+  int check_pass = 0;
+  int check_errors = 0;
+
+  task automatic check_error(input string text);
+    check_errors++;
+    if (check_errors <= CHECK_PRINTS) begin
+      $display("ERROR frame %0d, D %0d: %s", frame, decimation, text);
+    end
+  endtask
+
+  // Record the soft symbols of each pass and compare the second with the first
+  always @(posedge clk) begin
+    if (rst_n && symbol_valid && decimation_check) begin
+      int index;
+      logic [31:0] word;
+      index = check_symbol_count[check_pass];
+      word = {frame[22:0], symbol_channel, symbol_soft};
+      if (index < MAX_SYMBOLS) begin
+        check_symbols[check_pass][index] = word;
+      end
+      if (check_pass == 1 && (index >= check_symbol_count[0] || check_symbols[0][index] != word)) begin
+        check_error($sformatf("symbol %0d is channel %0d soft %0d, at D 1 frame %0d channel %0d soft %0d",
+                              index, symbol_channel, symbol_soft, check_symbols[0][index][31:9],
+                              check_symbols[0][index][8:4], check_symbols[0][index][3:0]));
+      end
+      check_symbol_count[check_pass]++;
+    end
+  end
+
+  // Fill the buffer with BPSK at four samples a symbol and uniform noise
+  function automatic logic [31:0] next_random(input logic [31:0] value);
+    logic [31:0] result;
+    result = value ^ (value << 13);
+    result = result ^ (result >> 17);
+    return result ^ (result << 5);
+  endfunction
+
+  task automatic fill_check_buffer();
+    logic [31:0] random;
+    logic bit_value;
+    int sample_i;
+    int sample_q;
+    random = 32'h2545F491;
+    bit_value = 1'b0;
+    for (int index = 0; index < BUFFER_DEPTH; index++) begin
+      if (index % 4 == 0) begin
+        random = next_random(random);
+        bit_value = random[31];
+      end
+      random = next_random(random);
+      sample_i = (bit_value ? -CHECK_AMPLITUDE : CHECK_AMPLITUDE) + int'(signed'(random[8:0]));
+      sample_q = int'(signed'(random[24:16]));
+      buffer[index] = {12'(sample_i), 12'(sample_q)};
+    end
+  endtask
+
+  // Read words A and B of every channel after a frame
+  task automatic read_check_words(input int slot);
+    for (int address = 0; address < 2 * CHECK_CHANNELS; address++) begin
+      register_read(8'(8 * (address / 2) + address % 2));
+      check_words[check_pass][slot][address] = state_data;
+    end
+  endtask
+
+  // Check one update, where a value lasts one sample unless a lengthen step holds it open
+  task automatic check_update(input int channel, input logic [63:0] last_a, input logic [63:0] last_b,
+                              input logic [63:0] next_a, input logic [63:0] next_b);
+    logic [1:0] quarter;
+    quarter = last_a[41:40];
+    if (next_a[39:36] != 4'd0) begin
+      check_error($sformatf("channel %0d count %0d, must stay 0", channel, next_a[39:36]));
+    end
+    if (last_b[63:62] == STEP_LENGTHEN) begin
+      if (next_a[41:40] != quarter) begin
+        check_error($sformatf("channel %0d lengthen step at count %0d closed the value, quarter %0d to %0d",
+                              channel, last_a[39:36], quarter, next_a[41:40]));
+      end
+      if (next_b[63:62] != 2'd0 || next_b[36:30] != 7'd0 || next_b[56:55] != 2'd0) begin
+        check_error($sformatf("channel %0d word B %016x after a lengthen step holds a dump", channel, next_b));
+      end
+    end else if (next_a[41:40] != quarter + 2'd1) begin
+      check_error($sformatf("channel %0d quarter %0d to %0d, the value must close", channel, quarter,
+                            next_a[41:40]));
+    end
+  endtask
+
+  // Run the same samples at D 1 and then D 0, and require equal soft symbols and state words
+  task automatic run_decimation_check();
+    int lengthen_steps;
+    int lengthen_cases;
+    lengthen_steps = 0;
+    lengthen_cases = 0;
+    loop_gains = 16'h4017;
+    fill_check_buffer();
+    $display("tracker_tb: DECIMATION 0 against 1, LOOP_GAINS %04x, %0d channels, %0d frames",
+             loop_gains, CHECK_CHANNELS, CHECK_FRAMES);
+
+    for (int pass = 0; pass < 2; pass++) begin
+      check_pass = pass;
+      decimation = pass == 0 ? 4'd1 : 4'd0;
+      frame = 0;
+
+      // Reset and start the channels at spread pointers and small offsets
+      rst_n = 1'b0;
+      active = '0;
+      repeat (4) @(negedge clk);
+      rst_n = 1'b1;
+      repeat (4) @(negedge clk);
+      init_write({27'd0, 5'd0, 16'h0000, 5'd0, 11'd0});
+      init_write({27'd0, 5'd1, 16'h0040, 5'd0, 11'd517});
+      init_write({27'd0, 5'd2, 16'hFFA0, 5'd0, 11'd1031});
+      init_write({27'd0, 5'd3, 16'h0100, 5'd0, 11'd1702});
+      read_check_words(0);
+
+      for (frame = 0; frame < CHECK_FRAMES; frame++) begin
+        int cycle;
+
+        // Run one short frame with every channel active
+        frame_wake = 1'b1;
+        @(negedge clk);
+        frame_wake = 1'b0;
+        frame_start = 1'b1;
+        frame_cycle = '0;
+        active = CHANNELS'((1 << CHECK_CHANNELS) - 1);
+        cycle = 0;
+        while (cycle < CHECK_FRAME_CYCLES || !tracker_done) begin
+          @(negedge clk);
+          frame_start = 1'b0;
+          cycle++;
+          frame_cycle = FRAME_BITS'(cycle);
+          if (cycle > 299) begin
+            check_error("frame longer than 300 cycles");
+            break;
+          end
+        end
+        @(negedge clk);
+        frame_cycle = '0;
+        read_check_words(frame + 1);
+
+        // Check each update and compare with the first pass
+        for (int channel = 0; channel < CHECK_CHANNELS; channel++) begin
+          logic [63:0] last_a;
+          logic [63:0] last_b;
+          logic [63:0] next_a;
+          logic [63:0] next_b;
+          last_a = check_words[pass][frame][2*channel];
+          last_b = check_words[pass][frame][2*channel+1];
+          next_a = check_words[pass][frame+1][2*channel];
+          next_b = check_words[pass][frame+1][2*channel+1];
+          check_update(channel, last_a, last_b, next_a, next_b);
+          if (last_b[63:62] == STEP_LENGTHEN) begin
+            if (pass == 0) begin
+              lengthen_steps++;
+            end else if (last_a[39:36] == 4'd0) begin
+              lengthen_cases++;
+            end
+          end
+          if (pass == 1 && (next_a != check_words[0][frame+1][2*channel]
+                            || next_b != check_words[0][frame+1][2*channel+1])) begin
+            check_error($sformatf("channel %0d words A and B %016x %016x, at D 1 %016x %016x", channel,
+                                  next_a, next_b, check_words[0][frame+1][2*channel],
+                                  check_words[0][frame+1][2*channel+1]));
+          end
+        end
+        if (frame % 400 == 0) begin
+          $display("tracker_tb: D %0d frame %0d, %0d symbols, %0d errors", decimation, frame,
+                   check_symbol_count[pass], check_errors);
+        end
+      end
+      $display("tracker_tb: D %0d done, %0d symbols, %0d lengthen steps at count 0", decimation,
+               check_symbol_count[pass], pass == 0 ? lengthen_steps : lengthen_cases);
+    end
+
+    // Totals
+    if (check_symbol_count[1] != check_symbol_count[0]) begin
+      check_error($sformatf("%0d symbols, at D 1 %0d", check_symbol_count[1], check_symbol_count[0]));
+    end
+    if (lengthen_steps == 0 || lengthen_cases == 0 || check_symbol_count[0] == 0) begin
+      check_error("no lengthen step reached, so the case went untested");
+    end
+    if (check_errors == 0 && errors == 0) begin
+      $display("tracker_tb: PASS, %0d lengthen steps, %0d symbols and %0d state words equal at D 0 and D 1",
+               lengthen_steps, check_symbol_count[0], 2 * CHECK_CHANNELS * (CHECK_FRAMES + 1));
+    end else begin
+      $display("tracker_tb: FAIL, %0d errors, %0d lengthen steps at D 0", check_errors + errors, lengthen_cases);
+    end
+    $finish;
+  endtask
+
+  task automatic run_case();
     if (!$value$plusargs("case=%s", case_path)) begin
       case_path = "build/tracker/case_d2";
     end
@@ -330,6 +533,14 @@ module tracker_tb;
       $display("tracker_tb: FAIL, %0d errors", errors);
     end
     $finish;
+  endtask
+
+  initial begin
+    if ($test$plusargs("decimation_check")) begin
+      run_decimation_check();
+    end else begin
+      run_case();
+    end
   end
 
   // Watchdog
