@@ -325,4 +325,6 @@ The unit testbench ``tests/unit/tracker_tb.sv`` runs the RTL against a case writ
      - 150
      - all equal the model
 
-Both cases also pass on the tracker's own Yosys netlist. Synthesized alone, the tracker maps to 5,064 cells, of which 767 are flops and 47 clock gates, with no latch.
+With ``+decimation_check`` the testbench needs no model. It writes BPSK samples of its own for four channels and runs them with ``LOOP_GAINS`` 0x4017 at ``DECIMATION`` 1 and then 0, and requires every soft symbol and state word to be equal in both runs, with each lengthen step at count 0 leaving the decimated value open. It sees 195 lengthen steps, 1,150 soft symbols and 9,608 state words.
+
+The two model cases also pass on the tracker's own Yosys netlist. Synthesized alone, the tracker maps to 5,064 cells, of which 767 are flops and 47 clock gates, with no latch.
