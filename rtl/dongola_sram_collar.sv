@@ -86,15 +86,22 @@ module dongola_sram_collar
   end
 
   // Check the port rules and the BIST_EN rule
+  // The edge checks wait two cycles after reset. The collar resets with its
+  // unit's datapath, and BIST_EN with the core, so enable_last can differ from
+  // BIST_EN just after a datapath reset in BIST, although the pin never moved.
+  logic [1:0] edge_checks;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       access_last <= 1'b0;
       changed_last <= 1'b0;
+      edge_checks <= '0;
     end else begin
       access_last <= access || bist_select;
       changed_last <= enable_changed;
-      assert (!(enable_changed && (access || bist_select || access_last))) else $error("memory access next to a BIST_EN edge");
-      assert (!(changed_last && (access || bist_select))) else $error("memory access after a BIST_EN edge");
+      edge_checks <= {edge_checks[0], 1'b1};
+      assert (!(edge_checks[1] && enable_changed && (access || bist_select || access_last))) else $error("memory access next to a BIST_EN edge");
+      assert (!(edge_checks[1] && changed_last && (access || bist_select))) else $error("memory access after a BIST_EN edge");
       assert (!(bist_control.enable && access)) else $error("functional memory access during BIST");
       assert (!port_error) else $error("write without select, or read and write of one address");
     end
