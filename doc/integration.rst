@@ -118,7 +118,7 @@ Reset sequence
 
 1. Hold ``rst_n`` low while the supplies come up, and keep ``test_mode`` and ``scan_en`` low.
 2. Start ``clk``, then raise ``rst_n``. The core reset is released on the second ``clk`` edge after ``rst_n`` rises, and the datapath reset one edge later.
-3. The message port leaves reset two ``msg_clk`` edges after the datapath. ``msg_valid`` stays low and ``msg_data`` reads 0 until the first byte is sent.
+3. The message port leaves reset on the third rising ``msg_clk`` edge after the datapath. ``msg_valid`` stays low and ``msg_data`` reads 0 until the first byte is sent.
 4. The capture side of the sample port leaves reset on the second ``samp_clk`` edge after the sample reset is released. Strobes up to and including that edge are ignored.
 5. Begin the first SPI frame only after the core reset is released, for example 1 us after ``rst_n`` rises. An SPI frame whose first rising ``spi_sclk`` edge comes while the chip is in reset is discarded, even if the reset ends during the frame, and the next frame is carried out normally.
 

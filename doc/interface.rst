@@ -342,7 +342,7 @@ Resets
      - memory contents
    * - datapath
      - ``CONTROL.DATAPATH_RESET``
-     - sample buffer control, detector, channel manager, tracker, decoder and message port, for 4 ``clk`` cycles
+     - sample buffer control, detector, channel manager, tracker, decoder and message port, for 4 ``clk`` cycles (the message port from the first rising ``msg_clk`` edge in them, for three ``msg_clk`` periods)
      - registers, counters of ``STATUS`` and the drop registers, the timebase, the SPI slave
    * - sample interface
      - ``CONTROL.SAMPLE_RESET``
@@ -358,7 +358,7 @@ Resets
 No port accepts a transfer while the logic behind it is in reset:
 
 - Strobes during a chip, datapath or sample-interface reset are ignored and not counted. The first strobe after the reset ends starts a frame normally. A frame that has started when a sample-interface reset begins runs to its end with its own sample, since the sample-interface reset does not reach the frame logic. For a sample-interface reset requested in cycle t (low in t+1 to t+4), a strobe whose frame cycle -1 falls in t+1 to t+4 is lost and not counted, and one whose cycle -1 is t or earlier runs its frame. For a datapath reset requested in cycle t, a strobe whose cycle -1 is t is lost and not counted. After a datapath reset, the detector starts a new dwell with the first frame that runs, and the first dwell's dump produces no candidates.
-- ``msg_valid`` is low during a chip or datapath reset, and the FIFO is empty after it. A chunk that was partly sent is lost. The first byte after the reset is the tag of a new chunk.
+- A chip reset clears ``msg_valid`` and ``msg_data`` at once. A datapath reset clears them just after the first rising ``msg_clk`` edge within it, one to four ``clk`` cycles after it begins, so that they change only just after a rising edge. ``msg_valid`` then stays low for at least three ``msg_clk`` periods, and the FIFO is empty after the reset. A chunk that was partly sent is lost. The first byte after the reset is the tag of a new chunk.
 - An SPI frame whose first rising ``spi_sclk`` edge comes while the chip is in reset is discarded, even if the reset ends during the frame. The first frame that starts after the reset is carried out normally. A frame cut short by ``spi_cs_n`` has no effect, and the next frame is carried out normally.
 
 Where requests meet

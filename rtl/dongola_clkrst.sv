@@ -108,9 +108,25 @@ module dongola_clkrst (
     .selected_clk(msg_clock)
   );
 
+  // Take the datapath reset on a msg_clk edge
+  // The datapath reset starts on any clk edge of the divider's four, and the
+  // message pins may change only just after a rising msg_clk edge.
+  logic msg_datapath_n;
+  logic msg_reset_n;
+
+  always_ff @(posedge msg_clock or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      msg_datapath_n <= 1'b0;
+    end else begin
+      msg_datapath_n <= datapath_rst_n;
+    end
+  end
+
+  assign msg_reset_n = test_mode ? rst_n : msg_datapath_n;
+
   dongola_reset_sync u_msg_reset_sync (
     .clk(msg_clock),
-    .rst_n(datapath_rst_n),
+    .rst_n(msg_reset_n),
     .test_mode(test_mode),
     .sync_rst_n(msg_rst_n)
   );

@@ -60,7 +60,7 @@ Every clock gate in the chip is an instance of ``dongola_clock_gate`` with the s
 Resets
 ~~~~~~
 
-Every reset is active low and asynchronous at its flops. Each one is asserted at once and released in its own clock domain.
+Every reset is active low and asynchronous at its flops. Each one is asserted at once and released in its own clock domain, except that ``msg_rst_n`` takes the datapath reset on a ``msg_clock`` edge.
 
 .. list-table::
    :header-rows: 1
@@ -87,8 +87,8 @@ Every reset is active low and asynchronous at its flops. Each one is asserted at
      - sample buffer, detector, channel manager, tracker, decoder, message port
    * - ``msg_rst_n``
      - ``msg_clock``
-     - ``datapath_rst_n``
-     - on the second ``msg_clock`` edge after ``datapath_rst_n`` rises
+     - ``core_rst_n`` at once, ``datapath_rst_n`` on the first rising ``msg_clock`` edge that finds it low
+     - on the third rising ``msg_clock`` edge after it was asserted by a datapath reset
      - message port output registers
    * - ``sample_rst_n``
      - ``clk``

@@ -65,7 +65,7 @@ The clock tree must balance ``msg_clock`` with ``clk`` at these flops, because t
 Message port resets
 ~~~~~~~~~~~~~~~~~~~
 
-The ``clk`` side is reset by ``datapath_rst_n`` and the ``msg_clock`` side by ``msg_rst_n``, which ``u_clkrst`` asserts together with ``datapath_rst_n`` and releases two ``msg_clock`` edges later. Both pointers return to 0, so the FIFO is empty, ``msg_valid`` is low during the reset and a partly sent chunk is lost. The pending, dropped and no-sync flags of every channel are cleared, which matches the channel manager and decoder, which are reset at the same time.
+The ``clk`` side is reset by ``datapath_rst_n`` and the ``msg_clock`` side by ``msg_rst_n``. A ``msg_clock`` flop in ``u_clkrst`` samples ``datapath_rst_n``, and its output asserts ``msg_rst_n`` through the message reset synchronizer. A datapath reset is therefore seen on the port just after the first rising ``msg_clock`` edge within it, one to four ``clk`` cycles after it begins, since it lasts four cycles, one ``msg_clock`` period. ``msg_valid`` and ``msg_data`` then fall to 0 just after that edge, so they change only just after a rising ``msg_clk`` edge, and ``msg_rst_n`` is released on the third rising ``msg_clock`` edge after it was asserted. Until that first edge the port keeps its byte, and a byte that the receiver takes on that edge is taken normally. The chip reset asserts ``msg_rst_n`` at once. Both pointers return to 0, so the FIFO is empty, ``msg_valid`` is low from that edge to the end of the reset and a partly sent chunk is lost. The pending, dropped and no-sync flags of every channel are cleared, which matches the channel manager and decoder, which are reset at the same time.
 
 SPI slave
 ~~~~~~~~~

@@ -79,6 +79,81 @@ module clkrst_tb;
     end
   endtask
 
+  // Edges of the datapath and message resets
+  realtime datapath_fall;
+  realtime datapath_rise;
+  realtime msg_reset_fall;
+  realtime msg_reset_rise;
+
+  always @(negedge datapath_rst_n) datapath_fall = $realtime;
+  always @(posedge datapath_rst_n) datapath_rise = $realtime;
+  always @(negedge msg_rst_n) msg_reset_fall = $realtime;
+  always @(posedge msg_rst_n) msg_reset_rise = $realtime;
+
+  // Round to hundredths, so that no -0.00 is printed
+  function automatic real rounded(input real value);
+    return $floor(value * 100 + 0.5) / 100;
+  endfunction
+
+  // Request a datapath (0) or BIST (1) reset that starts some clk cycles after a msg_clock edge
+  // msg_rst_n must fall on a msg_clock rising edge within the datapath
+  // reset, because the message pins change with it, and rise after it.
+  task automatic message_reset(input int which, input int phase);
+    realtime period;
+    realtime reference;
+    real offset;
+    real message_offset;
+    real after_edge;
+    string kind;
+    kind = which == 0 ? "datapath" : "BIST";
+    period = 8.51;
+    datapath_fall = -1.0;
+    datapath_rise = -1.0;
+    msg_reset_fall = -1.0;
+    msg_reset_rise = -1.0;
+
+    // Time the request so that the stretcher takes it on the planned clk edge
+    @(posedge msg_clock);
+    reference = $realtime;
+    repeat (phase + 3) @(posedge clk);
+    @(negedge clk);
+    if (which == 0) begin
+      datapath_reset_request = 1'b1;
+    end else begin
+      bist_reset_request = 1'b1;
+    end
+    @(negedge clk);
+    datapath_reset_request = 1'b0;
+    bist_reset_request = 1'b0;
+    repeat (24) @(posedge clk);
+
+    // Check where each edge fell
+    offset = (datapath_fall - reference) / period;
+    message_offset = (msg_reset_fall - reference) / period;
+    after_edge = rounded(message_offset - 4 * $floor(message_offset / 4 + 0.001));
+    $display("  %s reset %0d cycles after a msg_clock edge: msg_rst_n fell %0.2f cycles after a msg_clock edge, %0.2f after datapath_rst_n",
+             kind, phase, after_edge, rounded(message_offset - offset));
+    if (datapath_fall < 0 || datapath_rise < 0 || msg_reset_fall < 0 || msg_reset_rise < 0) begin
+      errors++;
+      $display("  error: a reset edge is missing");
+    end else if ($rtoi(offset + 0.5) % 4 != phase) begin
+      errors++;
+      $display("  error: datapath_rst_n fell %0.2f cycles after the msg_clock edge, expected %0d", offset, phase);
+    end
+    if (after_edge > 0.01 || after_edge < -0.01) begin
+      errors++;
+      $display("  error: msg_rst_n fell between msg_clock edges");
+    end
+    if (msg_reset_fall < datapath_fall || msg_reset_fall > datapath_fall + 4 * period + 0.01) begin
+      errors++;
+      $display("  error: msg_rst_n fell outside the datapath reset");
+    end
+    if (msg_reset_rise <= datapath_rise) begin
+      errors++;
+      $display("  error: msg_rst_n rose before datapath_rst_n");
+    end
+  endtask
+
   int low_cycles;
   int delay;
   realtime rise_time;
@@ -148,13 +223,12 @@ module clkrst_tb;
       $display("  error: expected release on the second samp_clk edge");
     end
 
-    $display("clkrst_tb: datapath reset reaches the message clock domain");
-    @(negedge clk);
-    datapath_reset_request = 1'b1;
-    @(negedge clk);
-    datapath_reset_request = 1'b0;
-    #1 expect_level("msg_rst_n asserted", msg_rst_n, 1'b0);
-    wait (msg_rst_n);
+    $display("clkrst_tb: datapath and BIST resets reach the message clock domain on a msg_clock edge");
+    for (int which = 0; which < 2; which++) begin
+      for (int phase = 0; phase < 4; phase++) begin
+        message_reset(which, phase);
+      end
+    end
 
     $display("clkrst_tb: chip reset asserts every reset at once");
     #3 rst_n = 1'b0;

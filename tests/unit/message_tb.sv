@@ -5,6 +5,8 @@ module message_tb;
   import dongola_pkg::*;
 
   localparam real CLK_HALF = 4.255;
+  localparam real CLK_PERIOD = 2.0 * CLK_HALF;
+  localparam real MSG_PERIOD = 4.0 * CLK_PERIOD;
   localparam int HEADER_BYTES = 8;
   localparam int DATA_BYTES = 5;
 
@@ -77,7 +79,13 @@ module message_tb;
   // Receiver parse state
   int chunk_left = 0;
   int chunk_channel = 0;
-  bit parser_clear = 1'b0;
+
+  // Reset edge times
+  realtime msg_rise_time = 0.0;
+  realtime datapath_fall_time = 0.0;
+  realtime msg_reset_time = 0.0;
+  realtime msg_release_time = 0.0;
+  int bytes_at_msg_reset = 0;
 
   always #(CLK_HALF) clk = !clk;
 
@@ -263,9 +271,6 @@ module message_tb;
     logic [7:0] byte_value;
     logic [7:0] wanted;
 
-    if (parser_clear) begin
-      chunk_left = 0;
-    end
     if (msg_valid && msg_ready) begin
       byte_value = msg_data;
       bytes_received++;
@@ -303,6 +308,39 @@ module message_tb;
       end
       default: msg_ready = ($urandom % 4) != 0;
     endcase
+  end
+
+  // Check that the message pins move only with a rising msg_clk edge
+  // The chip reset is exempt, because it clears them at once.
+  always @(posedge msg_clock) begin
+    msg_rise_time = $realtime;
+  end
+
+  always @(msg_valid or msg_data) begin
+    if (core_rst_n && $realtime != msg_rise_time) begin
+      fail($sformatf("msg_valid %0d msg_data %02x changed %.2f ns after a rising msg_clk edge",
+                     msg_valid, msg_data, $realtime - msg_rise_time));
+    end
+  end
+
+  // Record the reset edges
+  always @(negedge datapath_rst_n) begin
+    datapath_fall_time = $realtime;
+  end
+
+  always @(negedge msg_rst_n) begin
+    msg_reset_time = $realtime;
+    bytes_at_msg_reset = bytes_received;
+  end
+
+  always @(posedge msg_rst_n) begin
+    msg_release_time = $realtime;
+  end
+
+  always @(posedge msg_valid) begin
+    if (!msg_rst_n) begin
+      fail("msg_valid high in the message reset");
+    end
   end
 
   // One agent a channel acts as the channel manager and decoder would
@@ -364,13 +402,103 @@ module message_tb;
     end
   endtask
 
+  task automatic datapath_reset(int phase, bit taking);
+    string receiver = "ready";
+    string name;
+    int bytes_before;
+    int bytes_at_request;
+    int phase_seen;
+    realtime clear_time;
+    real periods;
+
+    if (!taking) begin
+      receiver = "stalled";
+    end
+    name = $sformatf("reset phase %0d, receiver %s", phase, receiver);
+    $display("message_tb: datapath reset %0d clk cycles after a msg_clk edge, receiver %s", phase, receiver);
+
+    // Queue a burst, then let three bytes out
+    ready_mode = READY_LOW;
+    burst(3, 3, 1'b0, 0);
+    wait (!busy[3]);
+    bytes_before = bytes_received;
+    ready_mode = READY_HIGH;
+    wait (bytes_received == bytes_before + 3);
+    if (!taking) begin
+      ready_mode = READY_LOW;
+    end
+
+    // Request the reset so that datapath_rst_n falls phase clk cycles after a msg_clk edge
+    @(posedge msg_clock);
+    repeat (phase + 3) @(posedge clk);
+    #1;
+    bytes_at_request = bytes_received;
+    datapath_reset_request = 1'b1;
+    @(posedge clk);
+    #1;
+    datapath_reset_request = 1'b0;
+    if (datapath_rst_n) begin
+      fail($sformatf("%s: datapath_rst_n did not fall", name));
+    end
+    phase_seen = $rtoi((datapath_fall_time - msg_rise_time) / CLK_PERIOD + 0.5);
+    if (phase_seen != phase) begin
+      fail($sformatf("%s: datapath_rst_n fell %0d clk cycles after a msg_clk edge", name, phase_seen));
+    end
+
+    // Expect the port cleared at the first msg_clk edge that finds the reset
+    // In this zero-delay simulation the msg_clk flop already sees a reset that falls on its own
+    // edge, so phase 0 clears in that time step. A netlist would clear one msg_clk period later.
+    clear_time = datapath_fall_time + ((4 - phase) % 4) * CLK_PERIOD;
+    wait (!msg_rst_n);
+    #1;
+    if (msg_reset_time < clear_time - 0.01 || msg_reset_time > clear_time + 0.01) begin
+      fail($sformatf("%s: msg_rst_n fell %.2f ns after datapath_rst_n, expected %.2f ns", name,
+                     msg_reset_time - datapath_fall_time, clear_time - datapath_fall_time));
+    end
+    if (msg_valid || msg_data != 8'h00) begin
+      fail($sformatf("%s: msg_valid %0d msg_data %02x after the message reset", name, msg_valid, msg_data));
+    end
+    if (bytes_at_msg_reset - bytes_at_request != int'(taking)) begin
+      fail($sformatf("%s: %0d bytes taken on the clearing edge", name, bytes_at_msg_reset - bytes_at_request));
+    end
+
+    // Drop the cut chunk from the scoreboard
+    chunk_left = 0;
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      expected[channel].delete();
+      pending_drop[channel] = 1'b0;
+    end
+    ready_mode = READY_HIGH;
+
+    // Send a header in the first cycle after the reset
+    while (!datapath_rst_n) begin
+      @(posedge clk);
+    end
+    if (dut.used != 0) begin
+      fail($sformatf("%s: %0d bytes in the FIFO after the reset", name, dut.used));
+    end
+    burst(5, 1, 1'b0, 0);
+    wait_drained(20000);
+
+    // Check the reset length and the burst that followed
+    periods = (msg_release_time - msg_reset_time) / MSG_PERIOD;
+    $display("message_tb: msg_rst_n fell %.2f ns after datapath_rst_n and stayed low %.2f msg_clk periods",
+             msg_reset_time - datapath_fall_time, periods);
+    if (periods < 2.99) begin
+      fail($sformatf("%s: msg_rst_n low for %.2f msg_clk periods", name, periods));
+    end
+    if (bytes_received - bytes_at_msg_reset != HEADER_BYTES + DATA_BYTES + 2) begin
+      fail($sformatf("%s: %0d bytes after the reset", name, bytes_received - bytes_at_msg_reset));
+    end
+    report(name);
+  endtask
+
   task automatic report(string name);
     $display("%s: %0d bytes, %0d chunks, %0d headers, %0d words, %0d trailers, %0d drops, %0d errors",
              name, bytes_received, chunks_received, headers_queued, words_queued, trailers, drops, errors);
   endtask
 
   initial begin
-    int first_tag_bytes;
     int trailers_before;
 
     // Start from chip reset
@@ -446,43 +574,11 @@ module message_tb;
     wait_drained(400000);
     report("random");
 
-    // Datapath reset in mid-chunk
-    $display("message_tb: datapath reset");
-    ready_mode = READY_LOW;
-    burst(3, 3, 1'b0, 0);
-    wait (!busy[3]);
-    first_tag_bytes = bytes_received;
-    ready_mode = READY_HIGH;
-    wait (bytes_received == first_tag_bytes + 3);
-    @(posedge clk);
-    datapath_reset_request = 1'b1;
-    @(posedge clk);
-    datapath_reset_request = 1'b0;
-    #1;
-    if (datapath_rst_n || msg_valid) begin
-      fail("reset did not take msg_valid low");
+    // Datapath reset in mid-chunk, in each phase of the msg_clk divider
+    for (int phase = 0; phase < 4; phase++) begin
+      datapath_reset(phase, 1'b1);
+      datapath_reset(phase, 1'b0);
     end
-    parser_clear = 1'b1;
-    for (int channel = 0; channel < CHANNELS; channel++) begin
-      expected[channel].delete();
-      pending_drop[channel] = 1'b0;
-    end
-    while (!datapath_rst_n) begin
-      @(posedge clk);
-      if (msg_valid) begin
-        fail("msg_valid high in reset");
-      end
-    end
-
-    // Header in the first cycle after the reset
-    parser_clear = 1'b0;
-    first_tag_bytes = bytes_received;
-    burst(5, 1, 1'b0, 0);
-    wait_drained(20000);
-    if (bytes_received - first_tag_bytes != HEADER_BYTES + DATA_BYTES + 2) begin
-      fail($sformatf("%0d bytes after reset", bytes_received - first_tag_bytes));
-    end
-    report("reset");
 
     if (errors == 0) begin
       $display("message_tb: PASS");
