@@ -238,17 +238,17 @@ Bench runs are named as in ``design.json``, and flow and sign-off runs by the ti
      - The routing round cannot hold the other nets or the upper masks. An incremental route with each touched net's wire destroyed moves neighbouring nets and clock trunks whatever their wire type, a touched net with Metal5 wiring would lose it, and moved clock wires shift hold, which is only +0.075 ns at the fast corner.
      - serious
      - Only the 21 touched nets are routed, on Metal1 to Metal4. Every other net is held as special wiring in a scratch session read from the DEF, and the new wiring is spliced into the patched database. A net that only gains a pin keeps its old wire and gets a branch from its nearest old pin, and the other 13 are routed again in full. The patch stage refuses a touched net with wiring above Metal4, and none of the 21 has any. The round was tried on the rebuilt 1.2 database before the first full run.
-     - *Metal-only trial round*: the layer XOR changes Metal1 to Metal4 and Via1 to Via3 only, sign-off's ``frozen`` holds Via4 to TopMetal2 unchanged, and hold at the fast corner stays +0.0747 ns. The clean run of release 1.3 has not been made yet.
+     - *Metal-only trial round*: the layer XOR changes Metal1 to Metal4 and Via1 to Via3 only, sign-off's ``frozen`` holds Via4 to TopMetal2 unchanged, and hold at the fast corner stays +0.0747 ns. The metal-only change is not released, because release 1.3 is laid out in full (*Release 1.3*), so it has no clean run.
    * - 46
      - The scan join must follow the clock tree. The ``CONTROL`` field's flops form a tree of their own between lockup latches, and joined beside them the new flop gives its chain 1,642 flops against 1,640.
      - serious
      - The new flop joins chain 1 ahead of the field's ``value[0]``, in the field's tree. ``channel_bin[284]`` moves in metal from chain 1 to chain 2 inside the channel manager's root gate tree. The floorplan check runs on the patched database before routing.
-     - The floorplan check on the patched database: chains of 1,641, 1,641, 1,641 and 1,640 flops with 43 lockup latches (*Metal-only trial round*). The shift simulation on a release 1.3 database has not run yet.
+     - The floorplan check on the patched database: chains of 1,641, 1,641, 1,641 and 1,640 flops with 43 lockup latches (*Metal-only trial round*). The metal-only change is not released, because release 1.3 is laid out in full (*Release 1.3*), so it has no clean run.
    * - 47
      - A read clear of ``FRAME_HWM`` would lose a frame that ends in the read's cycle, because its clear is a registered pulse that reaches the sample buffer a cycle late.
      - serious
      - ``READ_CLEARS`` applies to the three drop counters only, and ``FRAME_HWM`` keeps its write clear, with the reason in *Dongola interface*.
-     - Both runs of ``dongola_read_clears_tb`` read ``FRAME_HWM`` with the bit set and find it kept, on the patched RTL (CI) and in sign-off's gate simulation of the trial round's final netlist (*Metal-only trial round*).
+     - Both runs of ``dongola_read_clears_tb`` read ``FRAME_HWM`` with the bit set and find it kept, on the patched RTL (CI, *Metal-only trial round*). Sign-off's gate simulation runs only the chip testbench, so the test did not run on the trial round's netlist.
    * - 48
      - New loads can land on nets at the kit's fanout limit of 8 (scan enable and reset leaves).
      - serious
@@ -258,7 +258,7 @@ Bench runs are named as in ``design.json``, and flow and sign-off runs by the ti
      - The plan had no antenna step, and ``repair_antennas`` would add diodes, which are base-layer cells.
      - serious
      - ``repair_antennas`` is not run. The router's new nets run 1 to about 150 um, on Metal2 to Metal4, to drive-1 gate inputs. The rule of a short last hop on the net's highest layer was not built into the route stage; the stricter deck on the trial GDS decided instead.
-     - Sign-off's ``antenna`` and the stricter antenna deck of sign-off's notes on closing, on the trial GDS: only release 1.2's one net, at 200.9 (*Metal-only trial round*). A release 1.3 GDS from a clean run has not been checked yet.
+     - Sign-off's ``antenna`` and the stricter antenna deck of sign-off's notes on closing, on the trial GDS: only release 1.2's one net, at 200.9 (*Metal-only trial round*). The metal-only change is not released, because release 1.3 is laid out in full (*Release 1.3*), so it has no clean run.
    * - 50
      - Each counter's clear drives both its clock gate enable and its data select; if synthesis split them, patching one side would break the counter. The new enable paths end at clock gates, which must settle before the early clock edge.
      - moderate
@@ -268,4 +268,4 @@ Bench runs are named as in ``design.json``, and flow and sign-off runs by the ti
      - The checks dropped spares by name, so a used spare flop would fail "every scan flop once" and the shift count, and using neighbouring groups could leave registers more than 200 um from a complete group.
      - moderate
      - The floorplan, shift and gating checks and the spare map tell used from unused spares by their connections. The change takes one group, ``spare_5_5``, chosen with the spare map's distance table.
-     - The floorplan check on the patched database, with 4 spare cells in use, and ``scripts/spare_map.py`` on the final database of the trial's second round, which uses the same cells in the same places: 85 complete groups, farthest register 179.5 um from a complete group (``u_message``), ``u_registers`` 166.6 um (*Metal-only trial round*). The shift simulation and the gating script have not run on a release 1.3 database yet.
+     - The floorplan check on the patched database, with 4 spare cells in use, and ``scripts/spare_map.py`` on the final database of the trial's second round, which uses the same cells in the same places: 85 complete groups, farthest register 179.5 um from a complete group (``u_message``), ``u_registers`` 166.6 um (*Metal-only trial round*). The metal-only change is not released, because release 1.3 is laid out in full (*Release 1.3*), so it has no clean run.

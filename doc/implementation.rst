@@ -739,12 +739,12 @@ A spare flop needs more than its data. Its clock must be connected to a clock ne
 Metal-only change
 -----------------
 
-Release 1.3 adds ``CONTROL.READ_CLEARS`` (*Dongola interface*) in metal only. The base layers are those of release 1.2, rebuilt byte for byte by the flow above, and the change connects spare cells that are already placed. No cell is added, moved, resized or removed, filler and decap included.
+The stages below make ``READ_CLEARS`` (*Dongola interface*) in metal only, on the base layers of release 1.2. Release 1.3 carries it in ``rtl/`` and is laid out in full, because its other changes need cells that the spare groups do not hold. They are kept for a later change on a fixed base, outside ``make signoff`` and CI, and run at commit a5e33d0, on the release 1.2 database that ``make signoff`` rebuilds there. They add, move, resize or remove no cell, filler and decap included.
 
 Source
 ~~~~~~
 
-``rtl/``, ``tb/`` and ``model/`` stay release 1.2's, so the base layers rebuild from them. The change is ``eco/rtl.patch`` and ``eco/model.patch``. ``make eco-source`` copies the RTL and the model to ``build/eco_source`` and applies both patches there, with a ``design.json`` that names the copy, and ``make eco-synth`` synthesizes the copy with the flow's own script into ``build/eco_synth/dongola.v``, the reference netlist for equivalence. The test of the new bit is ``eco/tests/dongola_read_clears_tb.sv``, a bench of its own that drives only the chip's pins.
+At a5e33d0, ``rtl/``, ``tb/`` and ``model/`` are release 1.2's, so the base layers rebuild from them. The change is ``eco/rtl.patch`` and ``eco/model.patch``. ``make eco-source`` copies the RTL and the model to ``build/eco_source`` and applies both patches there, with a ``design.json`` that names the copy, and ``make eco-synth`` synthesizes the copy with the flow's own script into ``build/eco_synth/dongola.v``, the reference netlist for equivalence. The test of the new bit is ``eco/tests/dongola_read_clears_tb.sv`` there (``tests/chip/`` in release 1.3), a bench of its own that drives only the chip's pins.
 
 Patch
 ~~~~~
@@ -783,4 +783,4 @@ Stages
 * ``metal-finish`` streams, seals and fills the database with the base flow's ``flow/finish.tcl``. Fill is laid tile by tile from the shapes near each tile, so only tiles that the new wiring reaches can change, and only on the metals that it uses.
 * ``metal-timing`` extracts the spliced database, times every touched net at both corners (``build/metal/timing/new_paths.rpt``) and holds the 0.1 ns setup margin with ``flow/final_timing.tcl``.
 
-``repair_antennas`` is not run, because its diodes would be base-layer cells. ``make signoff`` rebuilds the base layers, stops unless every stage file equals ``runs/stage_checksums.csv``, runs ``make metal`` and signs off ``signoff/dongola_eco.toml``, whose ``[frozen]`` section holds the base layers, ports, pins, pin order, outline, clock tree (with the new flop as its one exception) and every layer above Metal4 to the rebuilt release 1.2 database. ``make changed-masks`` lists the masks that differ between two GDS files, and fails when one outside Metal1 to Metal4 and Via1 to Via3 does.
+``repair_antennas`` is not run, because its diodes would be base-layer cells. At a5e33d0, ``make signoff`` rebuilds the base layers, stops unless every stage file equals ``runs/stage_checksums.csv``, runs ``make metal`` and signs off ``signoff/dongola_eco.toml``, whose ``[frozen]`` section holds the base layers, ports, pins, pin order, outline, clock tree (with the new flop as its one exception) and every layer above Metal4 to the rebuilt release 1.2 database. ``make changed-masks`` lists the masks that differ between two GDS files, and fails when one outside Metal1 to Metal4 and Via1 to Via3 does.
