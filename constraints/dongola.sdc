@@ -52,8 +52,10 @@ if {!$test_modes} {
 # Test mode puts the sample, SPI and message registers on clk, opens every clock gate and takes resets straight from rst_n.
 set_case_analysis $test_modes [get_ports test_mode]
 
-# Scan enable selects the shift path of every scan flop and is low outside shift.
-set_case_analysis [expr {$mode eq "shift"}] [get_ports scan_en]
+# Scan enable selects the shift path of every scan flop. It is high in shift and low in operation. In capture it is left free and timed as a tester input below, so that its net to every scan flop is timed at speed.
+if {$mode ne "capture"} {
+  set_case_analysis [expr {$mode eq "shift"}] [get_ports scan_en]
+}
 
 # The BIST enable gets no case analysis, so func and bist both time the functional and the BIST paths into the memories.
 # Holding it would mean naming an inner register pin, which synthesis and repair may rename.
@@ -149,6 +151,10 @@ if {!$test_modes} {
   } else {
     set_input_delay -clock clk -max [expr {0.5 * $period}] $test_inputs
     set_input_delay -clock clk -min [expr {0.5 * $period}] $test_inputs
+
+    # The tester changes scan_en like the other inputs, half a period after an edge, so it falls in the cycle before the first capture edge and rises in the cycle after the last one.
+    set_input_delay -clock clk -max [expr {0.5 * $period}] [get_ports scan_en]
+    set_input_delay -clock clk -min [expr {0.5 * $period}] [get_ports scan_en]
     set_output_delay -clock clk -max 0.0 [get_ports msg_clk]
     set_output_delay -clock clk -min 0.0 [get_ports msg_clk]
     set_max_delay [expr {2.0 * $period}] -to [get_ports msg_clk]
