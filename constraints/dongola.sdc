@@ -52,7 +52,7 @@ if {!$test_modes} {
 # Test mode puts the sample, SPI and message registers on clk, opens every clock gate and takes resets straight from rst_n.
 set_case_analysis $test_modes [get_ports test_mode]
 
-# Scan enable selects the shift path of every scan flop. It is high in shift and low in operation. In capture it is left free and timed as a tester input below, so that its net to every scan flop is timed at speed.
+# Scan enable selects the shift path of every scan flop. It is high in shift and low in operation. In capture it is left free and bounded below, so that its net to every scan flop is timed.
 if {$mode ne "capture"} {
   set_case_analysis [expr {$mode eq "shift"}] [get_ports scan_en]
 }
@@ -121,6 +121,10 @@ if {!$test_modes} {
   set_max_delay 8.51 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks samp_clk]
   set_false_path -hold -from [get_clocks clk] -to [get_clocks samp_clk]
 
+  # The SPI and sample clocks meet only where a scan chain passes from an SPI register through a lockup latch into the sample interface. A scan input carries data only with scan_en high in test_mode, where both trees run on clk, and the test modes time that path. In operation it is bounded like the crossings and has no hold check.
+  set_max_delay 8.51 -ignore_clock_latency -from [get_clocks spi_sclk] -to [get_clocks samp_clk]
+  set_false_path -hold -from [get_clocks spi_sclk] -to [get_clocks samp_clk]
+
   # SPI crossing
 
   # Received words cross into clk as held data behind a synchronized toggle, so they are bounded to one core period and have no hold check.
@@ -151,10 +155,6 @@ if {!$test_modes} {
   } else {
     set_input_delay -clock clk -max [expr {0.5 * $period}] $test_inputs
     set_input_delay -clock clk -min [expr {0.5 * $period}] $test_inputs
-
-    # The tester changes scan_en like the other inputs, half a period after an edge, so it falls in the cycle before the first capture edge and rises in the cycle after the last one.
-    set_input_delay -clock clk -max [expr {0.5 * $period}] [get_ports scan_en]
-    set_input_delay -clock clk -min [expr {0.5 * $period}] [get_ports scan_en]
     set_output_delay -clock clk -max 0.0 [get_ports msg_clk]
     set_output_delay -clock clk -min 0.0 [get_ports msg_clk]
     set_max_delay [expr {2.0 * $period}] -to [get_ports msg_clk]
@@ -168,6 +168,10 @@ if {!$test_modes} {
     # Proof of the two-cycle path: the tester program compares the data outputs only after the last capture edge of a pattern, and the next edge after that one is the first shift edge, no sooner than 40 ns later (see the scan test timing in the interface description). An output launched by an earlier capture edge is not compared, so no output is read one period after its launch; one launched by the last edge stays until that shift edge, so it is read once, 15 ns after its launch. The hold check stays at the launching edge.
     set_multicycle_path -setup 2 -to $data_outputs
     set_multicycle_path -hold 1 -to $data_outputs
+
+    # The tester changes scan_en at least one capture period after the last shift edge and before the first capture edge, and again at least one period after the last capture edge, all at the clk pin. It is bounded to one capture period from its pin to every scan flop, so it has settled before the first capture edge reaches any of them. The latest clock arrival at a scan flop is shorter than a capture period, so a rise one period after the last capture edge comes after that edge's hold at every flop, and it has no hold check.
+    set_max_delay $period -ignore_clock_latency -from [get_ports scan_en]
+    set_false_path -hold -from [get_ports scan_en]
   }
 
   # Reset and PPS stay asynchronous in the test modes. The tester holds rst_n high through shift and capture, and in test_mode it reaches every register straight, so it is bounded to one core period and has no hold check.

@@ -84,6 +84,57 @@ $diode setPlacementStatus PLACED
 [$diode findITerm A] connect [[$register findITerm D] getNet]
 puts "eco: diode on [[[$register findITerm D] getNet] getName] beside [$register getName]"
 
+# Upsize the drivers of nets near their capacitance limit
+# Sign-off of a trial of 75ae3a3 found three bin collar registers of lane 1 driving up to 314 fF against their 300 fF
+# limit at the slow corner, each over about 400 um of wire to a repeater placed by the second repair. Every other
+# signal net whose load passes 80% of its driver's limit in the slow Liberty gets the driver's next drive strength, as
+# held nets do in the second repair (see flow/incremental.tcl).
+set checked 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] ne "SIGNAL" || [clock_net $net]} {
+    continue
+  }
+  set logic 1
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && ![dict exists $capacitance_limits [[[$iterm getInst] getMaster] getName]]} {
+      set logic 0
+    }
+  }
+  if {$logic} {
+    strong_enough $net
+    incr checked
+  }
+}
+puts "eco: $checked logic nets checked against 80% of their capacitance limit, $upsized_held_drivers drivers upsized"
+
+# Move far dummy loads beside their clock driver
+# The tree builder's dummy loads stay where it placed them when a later stage moves sinks between clock nets. In the
+# trial of 75ae3a3, clkload560 stood 374 um from the buffer that drives it, and its wire put frame_cycle[0]'s clock at
+# 160 ps of slew at typical against 150 ps. A dummy load more than 50 um from its driver moves beside it.
+set span [expr {50 * [$block getDbUnitsPerMicron]}]
+set moved 0
+foreach inst [$block getInsts] {
+  if {![string match clkload* [$inst getName]]} {
+    continue
+  }
+  set net [[$inst findITerm A] getNet]
+  if {$net eq "NULL"} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lassign [[$iterm getInst] getLocation] x y
+      lassign [$inst getLocation] load_x load_y
+      if {abs($x - $load_x) + abs($y - $load_y) > $span} {
+        $inst setLocation $x $y
+        $inst setPlacementStatus PLACED
+        incr moved
+      }
+    }
+  }
+}
+puts "eco: $moved dummy loads moved beside their clock drivers"
+
 # Open the routing for changes
 remove_fillers
 global_route -start_incremental

@@ -78,7 +78,7 @@ output_ns = [0.0, 5.0]
 # edge, which the SDC times as a two-cycle path to the second edge after it (2 x 8.51 - 15 = 2.02 ns before that edge),
 # and need not hold past the launching edge; msg_clk, which follows clk, at the edge.
 [[timing.port]]
-name = ["scan_in*", "scan_en", "samp_strobe", "samp_i*", "samp_q*", "msg_ready", "spi_mosi", "spi_cs_n"]
+name = ["scan_in*", "samp_strobe", "samp_i*", "samp_q*", "msg_ready", "spi_mosi", "spi_cs_n"]
 modes = ["capture"]
 input_ns = [4.255, 4.255]
 
