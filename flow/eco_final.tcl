@@ -107,11 +107,13 @@ foreach net [$block getNets] {
 }
 puts "eco: $checked logic nets checked against 80% of their capacitance limit, $upsized_held_drivers drivers upsized"
 
-# Move far dummy loads beside their clock driver
-# The tree builder's dummy loads stay where it placed them when a later stage moves sinks between clock nets. In the
-# trial of 75ae3a3, clkload560 stood 374 um from the buffer that drives it, and its wire put frame_cycle[0]'s clock at
-# 160 ps of slew at typical against 150 ps. A dummy load more than 50 um from its driver moves beside it.
-set span [expr {50 * [$block getDbUnitsPerMicron]}]
+# Move far dummy loads off slow clock nets
+# The tree builder's dummy loads stand where it clustered a leaf's sinks, often 100 to 500 um from the leaf's buffer.
+# In a trial of 75ae3a3 clkload560 stood 374 um from its buffer, and its wire put frame_cycle[0]'s clock at 160 ps of
+# slew at typical against 150 ps. Moving every dummy load over 50 um away (180 of them) beside its driver in a trial of
+# 28dea59 took that much wire off the sample buffer's branches that bank 3 missed setup by 0.19 ns and the sample
+# capture registers missed port skew in capture. Only a dummy load on a clock net with a sink over 0.19 ns of slew at
+# the slow corner, the second repair's threshold, moves beside its driver. The dummy load's own far pin is not counted, since sign-off judges the slew at clock pins.
 set moved 0
 foreach inst [$block getInsts] {
   if {![string match clkload* [$inst getName]]} {
@@ -121,16 +123,20 @@ foreach inst [$block getInsts] {
   if {$net eq "NULL"} {
     continue
   }
+  set slowest 0.0
+  set driver {}
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
-      lassign [[$iterm getInst] getLocation] x y
-      lassign [$inst getLocation] load_x load_y
-      if {abs($x - $load_x) + abs($y - $load_y) > $span} {
-        $inst setLocation $x $y
-        $inst setPlacementStatus PLACED
-        incr moved
-      }
+      set driver [$iterm getInst]
+    } elseif {[[$iterm getMTerm] getName] in $electrical_clock_pins} {
+      set slowest [expr {max($slowest, [get_property [timer_pin $iterm] slew_max])}]
     }
+  }
+  if {$driver ne "" && $slowest > 0.19} {
+    $inst setLocation {*}[$driver getLocation]
+    $inst setPlacementStatus PLACED
+    puts "eco: [$inst getName] moved beside [$driver getName], its net's slowest sink at [format %.3f $slowest] ns"
+    incr moved
   }
 }
 puts "eco: $moved dummy loads moved beside their clock drivers"
@@ -148,14 +154,16 @@ global_route -start_incremental
 
 # Repair setup, then hold in operation and with test_mode high (see flow/eco_electrical.tcl)
 # In the run of 46d1649 this repair left setup at 0.000 ns in the session's view at a margin of 0.03 ns, and sign-off
-# read -0.059 ns on the same endpoints (the sample buffer into detector lane 3), so the margin is 0.1 ns. At that
+# read -0.059 ns on the same endpoints (the sample buffer into detector lane 3), so the margin was set to 0.1 ns. At that
 # margin, in the run of 968cffb, the repair stopped with RSZ-0074 (no tree from the global routes for a mixer net)
 # while it tried to buffer, after every buffering of the mixer's outputs had failed (RSZ-0075) as in the run of
 # 46d1649, where sizing and pin swaps alone met the 0.03 ns margin. It sizes and swaps pins only. On the first
 # database of the release 1.1 tree the resizer crashed while it tried to take a buffer out (UnbufferMove, in
 # stitchTrees), so buffer removal is off too.
+# In trials of 75ae3a3 and 28dea59 the final timing check, on the wires routed after this repair, read lane 2's weight_i[4] at
+# 0.05 ns and 0.0996 ns against its 0.1 ns margin, so this repair aims at 0.15 ns.
 set_case_analysis 0 [get_ports test_mode]
-repair_timing -setup -setup_margin 0.1 -repair_tns 100 -max_passes 10 -skip_buffering -skip_gate_cloning \
+repair_timing -setup -setup_margin 0.15 -repair_tns 100 -max_passes 10 -skip_buffering -skip_gate_cloning \
   -skip_buffer_removal
 repair_timing -hold -hold_margin 0.05 -max_buffer_percent 1
 set_case_analysis 1 [get_ports test_mode]
