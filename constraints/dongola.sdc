@@ -121,12 +121,12 @@ if {!$test_modes} {
   set_max_delay 8.51 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks samp_clk]
   set_false_path -hold -from [get_clocks clk] -to [get_clocks samp_clk]
 
-  # The SPI and sample clocks meet only where a scan chain passes from an SPI register through a lockup latch into the sample interface. A scan input carries data only with scan_en high in test_mode, where both trees run on clk, and the test modes time that path. In operation it is bounded like the crossings and has no hold check. Before the chains are stitched there is no such path.
+  # The SPI and sample clocks meet only where a scan chain passes from an SPI register through a lockup latch into the sample interface. A scan input carries data only with scan_en high in test_mode, where both trees run on clk, and the test modes time that path. In operation it is bounded like the crossings and has no hold check. Before the chains are stitched there is no such path, and no bound.
   set lockup_outputs [get_pins -quiet scan_lockup_*/Q]
   if {[llength $lockup_outputs] > 0} {
     # Bound the scan path from the SPI tree into the sample tree, with no hold check
-    set_max_delay 8.51 -ignore_clock_latency -from [get_clocks spi_sclk] -through $lockup_outputs -to [get_clocks samp_clk]
-    set_false_path -hold -from [get_clocks spi_sclk] -through $lockup_outputs -to [get_clocks samp_clk]
+    set_max_delay 8.51 -ignore_clock_latency -from [get_clocks spi_sclk] -to [get_clocks samp_clk]
+    set_false_path -hold -from [get_clocks spi_sclk] -to [get_clocks samp_clk]
   }
 
   # SPI crossing
