@@ -183,7 +183,7 @@ The tester times every functional pin against ``clk`` at its pin (*Dongola inter
      - capture
    * - ``scan_en``
      - 1
-     - 0
+     - 0, falling at least 8.51 ns after the last shift edge and before the first capture edge, and rising at least 8.51 ns after the last capture edge
    * - ``clk`` period
      - 40 ns
      - 8.51 ns
@@ -200,7 +200,7 @@ The tester times every functional pin against ``clk`` at its pin (*Dongola inter
      -
      - the first shift edge comes no sooner than 40 ns later
 
-A strobe one capture period after each edge does not fit, because over the corners the outputs settle between 3.7 and 12.5 ns after the edge at the ``clk`` pin. The constraints of modes ``shift`` and ``capture`` give the reasons in full.
+``scan_en`` reaches every scan flop within 6.8 ns of its pin at the slow corner, setup time included (*Release 1.3 trials*), so one capture period on each side of the capture edges covers it at every corner. A strobe one capture period after each edge does not fit, because over the corners the outputs settle between 3.7 and 12.5 ns after the edge at the ``clk`` pin. The constraints of modes ``shift`` and ``capture`` give the reasons in full.
 
 Port budgets
 ------------
@@ -257,18 +257,14 @@ The table comes from sign-off's timing of *Thirteenth full pass* (commit fb64608
 Release 1.3
 -----------
 
-Release 1.3 adds one function to release 1.2. A new bit, ``CONTROL.READ_CLEARS``, lets a read of a drop register clear it, so that the host can keep lossless sums of the drops (*Dongola interface*, sections "Registers" and "Drop sums"). The bit resets to 0, and with it at 0 the chip behaves exactly as release 1.2.
+Release 1.3 changes release 1.2 in four ways that a user of the chip can see:
 
-The change is made in metal only. Release 1.3 keeps the base layers of release 1.2 and connects spare cells that they already hold, so no cell is added, moved, resized or removed. Only the masks of Metal1 to Metal4 and Via1 to Via3 are made again. Every base layer and every layer from Metal5 up, including the memories' straps and the core power grid, is that of release 1.2.
+- A new bit, ``CONTROL.READ_CLEARS``, lets a read of a drop register clear it, so that the host can keep lossless sums of the drops (*Dongola interface*, sections "Registers" and "Drop sums"). The bit resets to 0.
+- A ``DECIMATION`` of 0 acts as 1 in every case. In release 1.2 a lengthen timing step closed a decimated value on its one sample, so the soft symbols and data words at 0 differed from those at 1.
+- A datapath reset, including the one that ends BIST, moves ``msg_valid`` and ``msg_data`` only just after a rising ``msg_clk`` edge (*Dongola interface*, section "Resets"). In release 1.2 they could fall 8.51, 17.02 or 25.53 ns after the edge, inside your receiver's setup window.
+- ``scan_en`` has a timing in capture (section *Scan test*).
 
-The following are unchanged from release 1.2, so your package, bond plan and board need no change:
-
-- the pinout and the pad order,
-- the die and core outline and the analog keep-out square,
-- the macro places and the supply pads,
-- the reset value of every register and the ``ID`` value 0xD06A.
-
-The new register bit is a spare flop that joins a scan chain, so take the chain lengths of section *Scan test* and any scan patterns again from the release 1.3 database. The hand-off views, the message port timing, the power and IR tables, the pad order table, the spare map and the list of changed masks are taken from the release 1.3 database once release 1.3 is made. Until then the tables in this document and beside it are those of release 1.2.
+Release 1.3 is laid out anew from its RTL, so every mask is made again. The pinout, the pad order, the die and core outline, the analog keep-out square, the macro places and the supply pads are those of release 1.2, and so are the reset value of every register and the ``ID`` value 0xD06A. To tell release 1.3 from release 1.2, write bit 2 of ``CONTROL`` and read it back. The chain lengths of section *Scan test*, the hand-off views and the tables in this document and beside it are taken from the release 1.3 database once release 1.3 is made. Until then they are those of release 1.2.
 
 Hand-off views
 --------------

@@ -31,3 +31,7 @@ release 1.1 (signoff run --release on the twelfth pass databases),97f6215,full s
 trial of 90daaad with fb64608's reset tree step (from release 1.1's placed database; signoff --only clocks slack electrical power),90daaad,GDS and signoff --only clocks slack electrical power (all four PASS); databases and GDS equal to the thirteenth pass's,0.000 (latch borrowing; registers +0.151),0.00,+0.075 (met in every mode and corner),,,4105000,38310,thirteenth_full_pass.rst
 thirteenth full pass (one clean run),fb64608,GDS and full sign-off (SIGNOFF PASS; lock compared; own scripts pass),0.000 (latch borrowing; registers +0.151),0.00,+0.075 (met in every mode and corner),0,0,4105000,38310,thirteenth_full_pass.rst
 metal-only trial round 7 (make metal of 2c53713 on the thirteenth pass final database; signoff/dongola_eco.toml without --record),2c53713,GDS of the metal-only change and full sign-off (30 checks pass; record has no row yet),0.000 (latch borrowing; registers at least +0.1 in the flow extraction),0.00,+0.075 (met in every mode and corner),0,0,4105000,38310,metal_trial_round.rst
+release 1.3 trial 1 (flow of 75ae3a3 from synthesis; signoff --only sdc constrained exceptions slack clocks electrical),75ae3a3,GDS; final timing check failed; electrical slack clocks failed,-3.715 (scan path from scan_lockup_0_17 into the sample interface),-3.71,+0.028 (fast),,,4105000,,release_1_3_trials.rst
+release 1.3 trial 2 (eco-final finish final-timing of 28dea59 on trial 1's second repair database; same sign-off checks),28dea59,GDS; final timing check failed; slack clocks failed,-0.186 (sample bank 3 from bist_active),-0.64,-0.237 (shift and capture),,,4105000,,release_1_3_trials.rst
+release 1.3 trial 3 (eco-final finish final-timing with dummy loads moved on slow clock nets only),28dea59 with the dummy load step of c15a698,GDS; final timing check failed at +0.0996 ns,0.000 (latch borrowing; registers +0.0996),0.00,+0.051 (fast; flow extraction),,,4105000,,release_1_3_trials.rst
+release 1.3 trial 4 (eco-final finish final-timing of c15a698 on trial 1's second repair database; full signoff run without --record),c15a698,GDS and full sign-off (slack fails in capture by 0.088 ns; exceptions fails on the lockup-output bound; the other finished checks pass),0.000 (latch borrowing; registers at least +0.1 in the flow extraction),0.00,+0.056 (fast; flow extraction),0,,4105000,,release_1_3_trials.rst

@@ -8,31 +8,21 @@ The routed chip of *Thirteenth full pass* (commit fb64608). From the bottom: the
 
 Release 1.2 is commit e19b195 (git tag `v1.2`), on which `signoff run --release` passed with the databases of *Thirteenth full pass* (*Release 1.2* in `runs/`). Its RTL, constraints and flow stages are those of fb64608, the commit that the thirteenth pass built in one clean `make signoff`, and it adds that run's recorded figures and stage checksums. The run record, the regenerated tables, the release record and the `signoff/pending` row of the missed target followed in documentation commits. Release 1.1 is commit 97f6215 (tag `v1.1`, *Release 1.1*) and release 1.0 is commit 33f89f5 (tag `v1.0`, *Release 1.0*); both stay buildable from their commits. The three releases share the RTL, the pinout, the pad order, the outline and the macro places.
 
-Release 1.3 is under way and not yet released. It adds `CONTROL.READ_CLEARS` (*Dongola interface*) in metal only, on the base layers of release 1.2, and its flow, test, sign-off configuration and documents are in place. The stages have been tried on release 1.2's database, where every check of `signoff/dongola_eco.toml` passed except the comparison with recorded figures, which waits for a `--record` run (*Metal-only trial round*). The one clean `make signoff` and the release run that release 1.3 needs have not been made. Until then the released chip is release 1.2, and the figures below are release 1.2's. `rtl/`, `tb/` and `model/` stay release 1.2's; release 1.3's RTL is `rtl/` with `eco/rtl.patch` applied, which `make eco-source` does in the build folder.
+Release 1.3 is under way and not yet released, so the released chip is release 1.2 and the figures below are release 1.2's unless a row names another run. Release 1.3 is laid out in full from `rtl/`, which holds `CONTROL.READ_CLEARS` (*Dongola interface*) and the mends of three faults of the delivered design, with `scan_en` timed in capture. The metal-only change of `READ_CLEARS` on release 1.2's base layers (`mk/metal.mk`, `flow/metal_*.py`, `flow/metal_timing.tcl`, `eco/`, `signoff/dongola_eco.toml` and `scripts/changed_masks.py`) stays in the tree outside the build and CI; it runs at commit a5e33d0, where `make signoff` rebuilds release 1.2 and makes the change on it (*Metal-only trial round*).
 
-## Release 1.3 in progress: READ_CLEARS in metal only
+## Release 1.3 in progress: READ_CLEARS and three mends, laid out in full
 
-The change connects four cells of one spare group (`spare_5_5`) beside the register unit's decode and moves one scan flop between chains, 25 connections listed in `eco/read_clears.txt` (*Dongola implementation*, section *Metal-only change*). `make metal` applies the list to the rebuilt release 1.2 database, routes the 21 touched nets on Metal1 to Metal4 with every other net held, splices the wiring in, and streams and fills the result. `make signoff` now rebuilds the base layers, requires their stage checksums to equal `runs/stage_checksums.csv`, runs `make metal` and signs off `signoff/dongola_eco.toml`. Its review is rows 45 to 51 of *Design review*.
+| change | where | test that failed before it and passes now |
+| --- | --- | --- |
+| `CONTROL.READ_CLEARS`: a read of a drop register clears it | `rtl/dongola_registers.sv`, `model/chip.py` | `tests/chip/dongola_read_clears_tb.sv` (25 and 10 errors on release 1.2's RTL) |
+| `DECIMATION` 0 acts as 1 after a lengthen timing step too | `rtl/dongola_tracker_loop.sv`, `model/tracker.py` | tracker unit bench, case `d0` (6,681 errors at the first lengthen step) |
+| a datapath reset moves `msg_valid` and `msg_data` only just after a rising `msg_clk` edge | `rtl/dongola_clkrst.sv` | `tests/chip/dongola_message_reset_tb.sv` (phases 1 to 3 and the end of BIST), the `clkrst` and `message` unit benches |
+| a datapath reset during BIST no longer fires the collars' `BIST_EN` edge assertion | `rtl/dongola_sram_collar.sv` (checking code only) | `tests/chip/dongola_bist_reset_tb.sv` (stopped on the assertion) |
+| `scan_en` is timed in `capture`, bounded to one capture period from its pin to every scan flop | `constraints/dongola.sdc` | sign-off's `slack` and `constrained` in mode `capture`, where no check timed it before |
 
-Every figure in this table comes from *Metal-only trial round*, round 7 (commit 2c53713's stages on the final database of *Thirteenth full pass*), not from a clean run, so none of it is a release figure yet.
+Release 1.3's layout has been tried four times from this RTL, and no clean `make signoff` has run yet (*Release 1.3 trials*). The trials found a scan path from an SPI register into the sample interface that the new chain order creates, a dummy load of the clock tree 374 um from its driver, and three memory collar registers over their capacitance limit, and the constraints and the last repair now answer them. In trial 4, the last repair of c15a698 on trial 1's second repair database, the flow's final timing check passed, and sign-off passed every check it had finished when this commit was made but two: `slack`, where setup in `capture` misses by 0.088 ns from the message port's read pointer into `msg_data[5]`, a path that every setup repair of the flow times on `msg_clk` only, and `exceptions`, because the bound of the SPI-to-sample scan path then named the lockup latches' outputs, which sign-off matched to no path. The bound now names the two clocks, as in trial 2, where `exceptions` passed, and is set only once the chains exist. The capture miss is open (`signoff/pending`). The chains hold 1,641 flops each, with 43 lockup latches, and shift through (`scan_shift.py` on trial 4). `scan_en` reaches the last scan flop 6.4 ns after its pin at the slow corner, against its bound of 8.51 ns (trial 2).
 
-| figure | release 1.2 | target | trial round |
-| --- | --- | --- | --- |
-| new test (`dongola_read_clears_tb`) | none | passes on the patched RTL and in gate simulation, seen failing on 1.2's RTL | passes on the patched RTL (sign-off's `bench`, also in CI) and in gate simulation (`gatesim`); fails on 1.2's RTL with 25 and 10 errors |
-| equivalence with the patched RTL's netlist, `rtl` | 6 of 6 | pass | `equiv` 6 of 6, `rtl` 6 of 6 |
-| `[frozen]`: base layers, ports, pins, pin order, outline, clock tree but the new flop, layers above Metal4 | none | kept | 13 of 13 items kept |
-| masks changed (GDS XOR) | none | Metal1 to Metal4 and Via1 to Via3 at most | Metal1 to Metal4 and Via1 to Via3; Metal5 and above and every base layer unchanged |
-| spares used; complete groups; farthest register from a complete group | 0; 86; 179.5 um | at most 40; every band keeps groups; at most 200 um | 4 cells of one group; 85; 179.5 um (`u_message`) |
-| fanout of touched nets | none | at most 8 | at most 7 (`reset_tree_1_37`) |
-| scan chains | 1,641/1,641/1,640/1,640, 43 latches | within one flop, 43 latches | 1,641/1,641/1,641/1,640, 43 latches (floorplan check on the patched database) |
-| touched nets' timing, flow extraction | none | every new and changed path reported at both corners | worst setup +2.476 ns (slow), hold +0.148 ns (fast), in `build/metal/timing/new_paths.rpt` |
-| register setup; hold; clock slew at typical; port skew in `capture` | +0.1505 ns; +0.0747 ns; 117.3 ps; 0.422 ns | at least 0.1 ns; met; at most 140 ps; met | every register at least 0.1 ns in the flow's extraction, sign-off's `slack` 78 of 78; +0.0747 ns; 117.3 ps; 0.422 ns |
-| power, IR drop | 32.79 mW with pads, 0.465% | as 1.2 | 32.79 mW, 0.465% |
-| sign-off | 29 checks | SIGNOFF PASS of `signoff/dongola_eco.toml` in one clean run | 30 checks pass, `drc` and `lvs` included, `nets_rerouted` 22, cells added, removed, moved and resized 0; `record` fails for want of a recorded row, which only a `--record` run of the clean run writes |
-
-| antenna: sign-off's; stricter deck | pass; one net at 200.9 | pass; no other net | pass; the same one net at 200.9, no other |
-
-Not yet measured: every figure of the clean run, the own scripts on the release 1.3 database, and the hand-off tables and views from it. CI passed in 9 min 17 s at 47fb09f (local run of `.ci/run` from a clean clone with an empty HOME; 15 min 31 s at 5dada3c while the trial's sign-off shared the machine).
+CI (`.ci/run` from a clean clone with an empty HOME) passed at c15a698 in 22 min 37 s, while trial runs and a full sign-off shared the machine, so that time is not a figure of CI on its own; the unit benches took 140 s and sign-off's `mutants` 821 s of it. It was 9 min 17 s at 47fb09f on an otherwise idle machine, before the three new chip benches (about 25 s of runs, which `mutants` repeats).
 
 ## Release 1.2: spare cells and the margins of 1.1
 
@@ -109,11 +99,11 @@ Open:
 - The port skew in `capture` is 0.422 ns against 0.5 ns (0.375 ns in 1.1), at sample bank 3's collar register `rdata[29]`, the latest port register, which passes but has less margin than in 1.1.
 - The stricter antenna deck of `signoff help closing` finds one net at a cumulative ratio of 200.9 against 200, at `u_message.g_slot[17].u_gate`; its notes allow up to 220 to stand, and sign-off's antenna check passes (*Release 1.2*). In 1.1 it found none.
 - The second repair's clock slew step (repeaters by slew alone at 0.19 ns, after the first repair's routing) found nothing to repeat in the thirteenth pass, so it has not yet been seen to act in a full run; its threshold comes from a rebuild of release 1.1 (*Thirteenth full pass*, section *Margins*).
-- Release 1.3 is not made: its clean `make signoff` and `signoff run signoff/dongola_eco.toml --release` have not run, so its targets stand open. The hand-off tables, views and the list of changed masks (`make changed-masks`) have not been generated from a release 1.3 database, and `doc/changed_masks.rst` does not exist yet.
-- In release 1.3's routing, a branch net keeps as its own only the old shapes that touch its old pin. The router does not see those shapes when it routes other nets, so a new wire could still cross one; the trial round had none, and sign-off's `routing` and `lvs` are the check.
-- The rule of row 49 of *Design review*, a short last hop on each new net's highest layer, is not built into the route stage; the stricter antenna deck decides instead.
-- The READ_CLEARS test covers the drop in the clearing cycle by a sweep for `STROBE_DROPS` only. For `CHANNEL_DROPS` and `CHUNK_DROPS` it checks the sums of returned and remaining counts against the reference model, and its reads there were timed from the bench's own frame timing, so a change of the datapath's timing could move them off the drops. Its two runs take 3 s on RTL but add to the bench's 70 s, over the 40 s that sign-off's notes advise.
-- The spare map lists the spare flop that release 1.3 uses under `top`, since its name gives no unit.
+- Setup in `capture` misses by 0.088 ns at the slow corner in release 1.3's trial 4, from `u_message.u_output.read_pointer[0]` into `msg_data[5]` (`signoff/pending`, *Release 1.3 trials*).
+- Release 1.3 is not made: its clean `make signoff` and `signoff run --release` have not run. The hand-off tables and views have not been generated from a release 1.3 database, and the documents' release 1.3 figures come from its trials.
+- The metal-only stages (at a5e33d0) have two known weaknesses: a branch net's kept shapes at its old pin are invisible to the router for other nets, and the rule of row 49 of *Design review*, a short last hop on each new net's highest layer, is not built in (*Metal-only trial round*).
+- The READ_CLEARS test covers the drop in the clearing cycle by a sweep for `STROBE_DROPS` only. For `CHANNEL_DROPS` and `CHUNK_DROPS` it checks the sums of returned and remaining counts against the reference model, and its reads there were timed from the bench's own frame timing, so a change of the datapath's timing could move them off the drops. Sign-off runs the chip's own benches (`tests/chip/`) on RTL for coverage and mutants only: its gate simulation runs the chip testbench alone, so they have not run on a netlist of release 1.3. Their runs take about 25 s on RTL, and with the chip testbench they total about 107 s, over the 40 s that sign-off's notes advise.
+- The BIST reset bench is caught on the unmended RTL only by the collars' assertion; mutants and gate simulation run without assertions. The message reset bench counts on a write acting four `clk` edges after its 24th `spi_sclk` edge and on BIST ending 5,136 cycles after its request, and covers the end of BIST in one `msg_clk` phase.
 - Sign-off's mutants check still lists the same five survivors, because it runs the chip testbench on a flat netlist that a bench cannot reach into. Three are killed in unit benches (`counter`, `sync`), one by the BIST unit bench's faulty memory case, and the multiplier step count is proved equivalent by `make formal`. The proof covers the invariant that makes it equivalent, and a direct miter of the unit against the mutant did not finish in 25 minutes.
 - `duplicates --change` on the scripts of release 1.0 listed 25 pairs of short runs of the same shape, mostly the process and database wrappers of the newer scripts, and they are left as written. Since then the naming helpers of four generators are one module (`scripts/checkout_names.py`), and `duplicates --change --base 5c0b43e` still lists the buffer insertion that `flow/gate_placement.tcl` writes out in its branch, group and memory clock procedures, which were left as they are while the clean runs built from them. `duplicates --change --base 68a8fc6` lists one more pair: the last repair's new buffering of slow memory inputs repeats the walk over memory input pins of the upsizing just above it in `flow/eco_final.tcl` (e48a694); it is left as written, because releases 1.1 and 1.2 were built from it. Release 1.2 did not touch those procedures, and its new pad buffer in `flow/gate_placement.tcl` is one more procedure of the same kind. `duplicates --change --base a375e2b` lists the spare map's small wrappers (its failure class, database reader and main guard) beside those of the pad order, floorplan and message timing scripts; the OpenROAD relaunch they shared is now one module (`scripts/openroad_python.py`). `duplicates --change --base e19b195` lists the READ_CLEARS testbench's clock, reset and SPI drivers beside those of the locked testbench and the scan and unit benches, which it cannot share because the locked files stay as they are, the route stage's LEF list beside the floorplan stage's, and the mask script's small helpers beside the message timing script's; they are left as written.
 - The Liberty views carry no output derate and no arcs on the message port. The message port's timing is given as a table in *Dongola integration* instead, from sign-off's timing of release 1.2.
@@ -122,10 +112,10 @@ Open:
 
 | command | what it does |
 | --- | --- |
-| `make ci` | the test command: the model checks, the unit testbenches, the multiplier proof, `signoff run signoff/dongola_eco.toml --only lock,design,bench,coverage,mutants` on release 1.3's RTL, synthesis to global placement, the floorplan check and `signoff run --early` in every mode |
+| `make ci` | the test command: the model checks, the unit testbenches, the multiplier proof, `signoff run signoff/dongola.toml --only lock,design,bench,coverage,mutants`, synthesis to global placement, the floorplan check and `signoff run --early` in every mode |
 | `make unit` | the unit testbenches |
 | `make formal` | the proof that the channel manager's multiplier is 0 whenever its step count is, with a control that must fail |
-| `make bench` | the chip testbench and the READ_CLEARS test on release 1.3's RTL, with coverage and mutants, through `signoff/dongola_eco.toml` |
+| `make bench` | the chip testbench, with the chip's own benches in `tests/chip/` for coverage and mutants, through `signoff/dongola.toml` |
 | `make synth floorplan grid place` | the flow up to placement, each stage saving its database under `build/` |
 | `make scan cts global route eco eco-electrical eco-final finish` | scan stitching and the spare cell groups, clock tree, routing, the three repair stages on extracted wires, and the GDS with pad ring, seal ring and fill |
 | `make final-timing` | the flow's own extraction of the last repair, failing under 0.1 ns of register setup slack |
@@ -133,14 +123,11 @@ Open:
 | `make check`, `make check-final` | the floorplan, scan and layer targets on the placed or final database |
 | `make early` | constraints through signoff on the placed database |
 | `make own-checks` | scan shift, reset X-check, clock gating, power ratios, the floorplan check, the clock tree report and the band density report on the final database |
-| `make signoff` | rebuilds the base layers from synthesis to GDS, runs the final timing check and requires the stage checksums to equal `runs/stage_checksums.csv`, then runs `make metal`, every check of `signoff/dongola_eco.toml` with `--record` and the project's own scripts on the release 1.3 database; the base layers' part took 132 minutes with release 1.2's sign-off in *Thirteenth full pass* |
+| `make signoff` | builds the chip from synthesis to GDS, runs the final timing check, writes and compares the stage checksums with `runs/stage_checksums.csv` (a difference is reported, not fatal), then runs every check of `signoff/dongola.toml` with `--record` and the project's own scripts on the final database; it took 132 minutes in *Thirteenth full pass* |
 | `make views` | the hand-off views (GDS, LEF, Liberty at three corners, netlists with and without supplies, SPEF at three RC corners, SDC for each mode) into `build/views/`, each read back |
 | `make pad-order`, `make power-tables`, `make message-timing`, `make spare-map` | regenerate `doc/pad_order.rst`, `doc/power.rst`, `doc/message_timing.rst` and `doc/spare_map.rst` from a finished build |
 | `make clock-tree`, `make clock-paths` | the clock tree report on the final database (`CLOCK_TREE_OPTIONS=--placement` for an unrouted one), and the clock path tables on the clock tree stage's database |
 | `make cases` | regenerates `tests/cases/` from the reference model |
-| `make eco-source`, `make eco-synth` | release 1.3's RTL and model: `rtl/` and `model/` copied to `build/eco_source` with `eco/*.patch` applied, and that RTL synthesized as the reference netlist |
-| `make metal` | the metal-only change on `build/final/dongola.odb`: patch, route, splice, finish and timing into `build/metal/` |
-| `make changed-masks BASE_GDS=... ECO_GDS=...` | the masks that differ between two GDS files, failing when one outside Metal1 to Metal4 and Via1 to Via3 does |
 
 `.ci/run` calls `make ci`. Point `build/` at a folder outside the checkout if you want results kept between checkouts.
 
@@ -151,7 +138,7 @@ Open:
 - `doc/implementation.rst`: the floorplan, power grid, clock structure and scan chains, with their sizes and margins derived.
 - `doc/integration.rst`: what chip integration needs, with the pad order (`doc/pad_order.rst`), the power and IR tables (`doc/power.rst`), the message port's timing (`doc/message_timing.rst`) and the spare cell map (`doc/spare_map.rst`), all generated from the final database.
 - `doc/design_review.rst`: the review findings, their fixes and the tests or runs that cover them.
-- `runs/`: the run table (`runs.csv`), a record of each run that decided something (*Metal-only trial round* for release 1.3's stages), `signoff.csv`, the figures that `signoff run --record` wrote in *Thirteenth full pass*, and `stage_checksums.csv`, that run's stage checksums. *Release 1.0*, *Release 1.1* and *Release 1.2* record the releases.
+- `runs/`: the run table (`runs.csv`), a record of each run that decided something (*Metal-only trial round* for the metal-only stages, *Release 1.3 trials* for release 1.3's layout), `signoff.csv`, the figures that `signoff run --record` wrote in *Thirteenth full pass*, and `stage_checksums.csv`, that run's stage checksums. *Release 1.0*, *Release 1.1* and *Release 1.2* record the releases.
 
 ## Tools
 
