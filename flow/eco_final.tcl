@@ -165,6 +165,21 @@ global_route -start_incremental
 set_case_analysis 0 [get_ports test_mode]
 repair_timing -setup -setup_margin 0.15 -repair_tns 100 -max_passes 10 -skip_buffering -skip_gate_cloning \
   -skip_buffer_removal
+
+# Repair register paths with test_mode high
+# With test_mode high the message registers run on clk, which the repair above times on msg_clk. Sign-off of trial 4
+# of c15a698 found capture setup 0.088 ns short from u_message.u_output.read_pointer[0] into msg_data[5], through the
+# slot multiplexer. The ports keep their budgets of operation in this session, which do not hold against clk (a first
+# try repaired spi_miso at -36.7 ns and resized 225 cells), so they are left out of this repair and put back after it.
+set_case_analysis 1 [get_ports test_mode]
+set_false_path -setup -from [all_inputs -no_clocks]
+set_false_path -setup -to [all_outputs]
+repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_passes 10 -skip_buffering -skip_gate_cloning \
+  -skip_buffer_removal
+unset_path_exceptions -setup -from [all_inputs -no_clocks]
+unset_path_exceptions -setup -to [all_outputs]
+set_case_analysis 0 [get_ports test_mode]
+
 repair_timing -hold -hold_margin 0.05 -max_buffer_percent 1
 set_case_analysis 1 [get_ports test_mode]
 repair_timing -hold -hold_margin 0.05 -max_buffer_percent 1
