@@ -61,6 +61,10 @@ Trials 2 to 4 ran the last repair, finish and final timing again on trial 1's se
      - setup margin of the last repair 0.15 ns
      - passed: every register at least 0.1 ns of setup at the slow corner, hold +0.056 ns at the fast corner
      - full ``signoff run`` without ``--record``: see below
+   * - 5
+     - setup repair of register paths with ``test_mode`` high, ports left out (9 cells resized)
+     - passed, as trial 4
+     - slack (78 of 78), clocks (32 of 32), electrical (37 of 37) and exceptions (3 of 3) pass, with the constraints of efa13bb
 
 Trial 4 sign-off
 ----------------
@@ -74,11 +78,18 @@ Trial 4 sign-off
     FAIL  exceptions   2 of 3 items passed
           fail paths: 2 of 25 exceptions match no path in any mode: set_max_delay at constraints/dongola.sdc:128, set_false_path at constraints/dongola.sdc:129
     PASS  gatesim (16 of 16), macros, power, ir, mutants (the same five survivors as release 1.2), rtl
-DRC_LVS_LINE
+    PASS  lvs          26 of 26 items passed
+
+``drc`` had not ended when this record was written.
 
 The bound of the SPI-to-sample scan path named the lockup latches' outputs there, and sign-off matched it to no path, although the path met in ``func``. efa13bb names the two clocks again, as trial 2 did, and sets the bound only when lockup latches exist; ``signoff --only sdc,exceptions,constrained`` on trial 4's databases then passes, 25 exceptions.
 
-The capture miss is open (``signoff/pending``, ``capture_message_setup``). In ``test_mode`` the message registers run on ``clk`` at 8.51 ns, and every setup repair of the flow times them on ``msg_clk`` at 34.04 ns. A setup repair with ``test_mode`` high was tried in the last repair: it also repaired the functional port budgets against ``clk`` (``spi_miso`` at -36.7 ns), resized 225 cells, and was stopped before routing. The next attempt is a repair of register-to-register paths alone in that mode.
+In ``test_mode`` the message registers run on ``clk`` at 8.51 ns, and every setup repair of the flow timed them on ``msg_clk`` at 34.04 ns, so no stage saw the capture miss. A setup repair with ``test_mode`` high in the last repair also repaired the functional port budgets against ``clk`` (``spi_miso`` at -36.7 ns) and resized 225 cells, so it was stopped before routing. With the ports left out of it (trial 5) it resized 9 cells, and sign-off's ``slack`` passed in every mode::
+
+    PASS  slack        78 of 78 items passed
+    PASS  electrical   37 of 37 items passed
+    PASS  clocks       32 of 32 items passed
+    PASS  exceptions   3 of 3 items passed
 
 Four of the project's own scripts ran on trial 4's final database and pass: ``scripts/scan_shift.py`` (four chains of 1,641 flops with 43 lockup latches, every bit shifted through, 1,479 unused spare cells skipped), ``scripts/check_floorplan.py``, ``scripts/clock_gating.py`` (98.5% of flops behind a clock gate without the unused spare flops, three levels) and ``scripts/reset_xcheck.py`` (no unknown control output in 2,601 core cycles). The power ratios, clock tree and band reports did not run.
 

@@ -35,3 +35,4 @@ release 1.3 trial 1 (flow of 75ae3a3 from synthesis; signoff --only sdc constrai
 release 1.3 trial 2 (eco-final finish final-timing of 28dea59 on trial 1's second repair database; same sign-off checks),28dea59,GDS; final timing check failed; slack clocks failed,-0.186 (sample bank 3 from bist_active),-0.64,-0.237 (shift and capture),,,4105000,,release_1_3_trials.rst
 release 1.3 trial 3 (eco-final finish final-timing with dummy loads moved on slow clock nets only),28dea59 with the dummy load step of c15a698,GDS; final timing check failed at +0.0996 ns,0.000 (latch borrowing; registers +0.0996),0.00,+0.051 (fast; flow extraction),,,4105000,,release_1_3_trials.rst
 release 1.3 trial 4 (eco-final finish final-timing of c15a698 on trial 1's second repair database; full signoff run without --record),c15a698,GDS and full sign-off (slack fails in capture by 0.088 ns; exceptions fails on the lockup-output bound; the other finished checks pass),0.000 (latch borrowing; registers at least +0.1 in the flow extraction),0.00,+0.056 (fast; flow extraction),0,,4105000,,release_1_3_trials.rst
+release 1.3 trial 5 (eco-final finish final-timing of f5493b4 on trial 1's second repair database; signoff --only slack clocks electrical exceptions),f5493b4,GDS; final timing check and the four checks pass,0.000 (latch borrowing; registers at least +0.1 in the flow extraction),0.00,+0.028 (met in every mode and corner),0,,4105000,,release_1_3_trials.rst

@@ -20,7 +20,7 @@ Release 1.3 is under way and not yet released, so the released chip is release 1
 | a datapath reset during BIST no longer fires the collars' `BIST_EN` edge assertion | `rtl/dongola_sram_collar.sv` (checking code only) | `tests/chip/dongola_bist_reset_tb.sv` (stopped on the assertion) |
 | `scan_en` is timed in `capture`, bounded to one capture period from its pin to every scan flop | `constraints/dongola.sdc` | sign-off's `slack` and `constrained` in mode `capture`, where no check timed it before |
 
-Release 1.3's layout has been tried four times from this RTL, and no clean `make signoff` has run yet (*Release 1.3 trials*). The trials found a scan path from an SPI register into the sample interface that the new chain order creates, a dummy load of the clock tree 374 um from its driver, and three memory collar registers over their capacitance limit, and the constraints and the last repair now answer them. In trial 4, the last repair of c15a698 on trial 1's second repair database, the flow's final timing check passed, and sign-off passed every check it had finished when this commit was made but two: `slack`, where setup in `capture` misses by 0.088 ns from the message port's read pointer into `msg_data[5]`, a path that every setup repair of the flow times on `msg_clk` only, and `exceptions`, because the bound of the SPI-to-sample scan path then named the lockup latches' outputs, which sign-off matched to no path. The bound now names the two clocks, as in trial 2, where `exceptions` passed, and is set only once the chains exist. The capture miss is open (`signoff/pending`). The chains hold 1,641 flops each, with 43 lockup latches, and shift through (`scan_shift.py` on trial 4). `scan_en` reaches the last scan flop 6.4 ns after its pin at the slow corner, against its bound of 8.51 ns (trial 2).
+Release 1.3's layout has been tried five times from this RTL, and no clean `make signoff` has run yet (*Release 1.3 trials*). The trials found a scan path from an SPI register into the sample interface that the new chain order creates, a dummy load of the clock tree 374 um from its driver, and three memory collar registers over their capacitance limit, and the constraints and the last repair now answer them. In trial 4, the last repair of c15a698 on trial 1's second repair database, the flow's final timing check passed, and sign-off passed every check it had finished when this commit was made but two: `slack`, where setup in `capture` misses by 0.088 ns from the message port's read pointer into `msg_data[5]`, a path that every setup repair of the flow times on `msg_clk` only, and `exceptions`, because the bound of the SPI-to-sample scan path then named the lockup latches' outputs, which sign-off matched to no path. The bound now names the two clocks, as in trial 2, where `exceptions` passed, and is set only once the chains exist, and the last repair now repairs register paths with `test_mode` high. In trial 5, with both, the final timing check and sign-off's `slack` (78 of 78), `clocks`, `electrical` and `exceptions` passed; the other checks were not run on it. The chains hold 1,641 flops each, with 43 lockup latches, and shift through (`scan_shift.py` on trial 4). `scan_en` reaches the last scan flop 6.4 ns after its pin at the slow corner, against its bound of 8.51 ns (trial 2).
 
 CI (`.ci/run` from a clean clone with an empty HOME) passed at c15a698 in 22 min 37 s, while trial runs and a full sign-off shared the machine, so that time is not a figure of CI on its own; the unit benches took 140 s and sign-off's `mutants` 821 s of it. It was 9 min 17 s at 47fb09f on an otherwise idle machine, before the three new chip benches (about 25 s of runs, which `mutants` repeats).
 
@@ -99,13 +99,12 @@ Open:
 - The port skew in `capture` is 0.422 ns against 0.5 ns (0.375 ns in 1.1), at sample bank 3's collar register `rdata[29]`, the latest port register, which passes but has less margin than in 1.1.
 - The stricter antenna deck of `signoff help closing` finds one net at a cumulative ratio of 200.9 against 200, at `u_message.g_slot[17].u_gate`; its notes allow up to 220 to stand, and sign-off's antenna check passes (*Release 1.2*). In 1.1 it found none.
 - The second repair's clock slew step (repeaters by slew alone at 0.19 ns, after the first repair's routing) found nothing to repeat in the thirteenth pass, so it has not yet been seen to act in a full run; its threshold comes from a rebuild of release 1.1 (*Thirteenth full pass*, section *Margins*).
-- Setup in `capture` misses by 0.088 ns at the slow corner in release 1.3's trial 4, from `u_message.u_output.read_pointer[0]` into `msg_data[5]` (`signoff/pending`, *Release 1.3 trials*).
-- Release 1.3 is not made: its clean `make signoff` and `signoff run --release` have not run. The hand-off tables and views have not been generated from a release 1.3 database, and the documents' release 1.3 figures come from its trials.
+- Release 1.3's layout has passed every sign-off check only across trials 4 and 5 (`drc` of trial 4 had not ended), not in one run. Release 1.3 is not made: its clean `make signoff` and `signoff run --release` have not run. The hand-off tables and views have not been generated from a release 1.3 database, and the documents' release 1.3 figures come from its trials.
 - The metal-only stages (at a5e33d0) have two known weaknesses: a branch net's kept shapes at its old pin are invisible to the router for other nets, and the rule of row 49 of *Design review*, a short last hop on each new net's highest layer, is not built in (*Metal-only trial round*).
 - The READ_CLEARS test covers the drop in the clearing cycle by a sweep for `STROBE_DROPS` only. For `CHANNEL_DROPS` and `CHUNK_DROPS` it checks the sums of returned and remaining counts against the reference model, and its reads there were timed from the bench's own frame timing, so a change of the datapath's timing could move them off the drops. Sign-off runs the chip's own benches (`tests/chip/`) on RTL for coverage and mutants only: its gate simulation runs the chip testbench alone, so they have not run on a netlist of release 1.3. Their runs take about 25 s on RTL, and with the chip testbench they total about 107 s, over the 40 s that sign-off's notes advise.
 - The BIST reset bench is caught on the unmended RTL only by the collars' assertion; mutants and gate simulation run without assertions. The message reset bench counts on a write acting four `clk` edges after its 24th `spi_sclk` edge and on BIST ending 5,136 cycles after its request, and covers the end of BIST in one `msg_clk` phase.
 - Sign-off's mutants check still lists the same five survivors, because it runs the chip testbench on a flat netlist that a bench cannot reach into. Three are killed in unit benches (`counter`, `sync`), one by the BIST unit bench's faulty memory case, and the multiplier step count is proved equivalent by `make formal`. The proof covers the invariant that makes it equivalent, and a direct miter of the unit against the mutant did not finish in 25 minutes.
-- `duplicates --change` on the scripts of release 1.0 listed 25 pairs of short runs of the same shape, mostly the process and database wrappers of the newer scripts, and they are left as written. Since then the naming helpers of four generators are one module (`scripts/checkout_names.py`), and `duplicates --change --base 5c0b43e` still lists the buffer insertion that `flow/gate_placement.tcl` writes out in its branch, group and memory clock procedures, which were left as they are while the clean runs built from them. `duplicates --change --base 68a8fc6` lists one more pair: the last repair's new buffering of slow memory inputs repeats the walk over memory input pins of the upsizing just above it in `flow/eco_final.tcl` (e48a694); it is left as written, because releases 1.1 and 1.2 were built from it. Release 1.2 did not touch those procedures, and its new pad buffer in `flow/gate_placement.tcl` is one more procedure of the same kind. `duplicates --change --base a375e2b` lists the spare map's small wrappers (its failure class, database reader and main guard) beside those of the pad order, floorplan and message timing scripts; the OpenROAD relaunch they shared is now one module (`scripts/openroad_python.py`). `duplicates --change --base e19b195` lists the READ_CLEARS testbench's clock, reset and SPI drivers beside those of the locked testbench and the scan and unit benches, which it cannot share because the locked files stay as they are, the route stage's LEF list beside the floorplan stage's, and the mask script's small helpers beside the message timing script's; they are left as written.
+- `duplicates --change` on the scripts of release 1.0 listed 25 pairs of short runs of the same shape, mostly the process and database wrappers of the newer scripts, and they are left as written. Since then the naming helpers of four generators are one module (`scripts/checkout_names.py`), and `duplicates --change --base 5c0b43e` still lists the buffer insertion that `flow/gate_placement.tcl` writes out in its branch, group and memory clock procedures, which were left as they are while the clean runs built from them. `duplicates --change --base 68a8fc6` lists one more pair: the last repair's new buffering of slow memory inputs repeats the walk over memory input pins of the upsizing just above it in `flow/eco_final.tcl` (e48a694); it is left as written, because releases 1.1 and 1.2 were built from it. Release 1.2 did not touch those procedures, and its new pad buffer in `flow/gate_placement.tcl` is one more procedure of the same kind. `duplicates --change --base a375e2b` lists the spare map's small wrappers (its failure class, database reader and main guard) beside those of the pad order, floorplan and message timing scripts; the OpenROAD relaunch they shared is now one module (`scripts/openroad_python.py`). `duplicates --change --base e19b195` lists the READ_CLEARS testbench's clock, reset and SPI drivers beside those of the locked testbench and the scan and unit benches, which it cannot share because the locked files stay as they are, the route stage's LEF list beside the floorplan stage's, and the mask script's small helpers beside the message timing script's; they are left as written. `duplicates --change --base a5e33d0` lists the three chip benches of `tests/chip/` beside each other and beside the locked testbench: their clock, reset, sample and SPI drivers are the same, about 50 lines in each. They are not yet shared, because sign-off's extra benches name their files without an include path; that is open.
 - The Liberty views carry no output derate and no arcs on the message port. The message port's timing is given as a table in *Dongola integration* instead, from sign-off's timing of release 1.2.
 
 ## Using the repository
