@@ -11,7 +11,7 @@ Floorplan
 Outline
 ~~~~~~~
 
-The core is a square sized for 53% starting utilization, so its area is the synthesized cell area plus the memory area, divided by 0.53. The frozen netlist (38,310 cells, unchanged since the synthesis of *Third full pass*) has 3,260,905 um2 of cells, pads and memories together. Less the 75 pads of 80 x 180 um (1,080,000 um2) and the 14 memories (1,477,256 um2), this leaves 703,649 um2 of standard cells.
+The core is a square sized for 53% starting utilization, so its area is the synthesized cell area plus the memory area, divided by 0.53. The netlist that sized it (38,310 cells, from the synthesis of *Third full pass* to release 1.2; 38,301 in release 1.3) has 3,260,905 um2 of cells, pads and memories together. Less the 75 pads of 80 x 180 um (1,080,000 um2) and the 14 memories (1,477,256 um2), this leaves 703,649 um2 of standard cells.
 
 .. list-table::
    :header-rows: 1
@@ -347,7 +347,7 @@ Setup uncertainty is 3% of each period and hold uncertainty 50 ps. Cell and net 
 Gating levels and the tree
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Every unit clock is gated in three levels, as *Dongola specification*, section *Units and connections*, describes: a root gate for each unit, a gate for each lane or engine, and a gate for each pipeline stage. The gates are ``sg13g2_slgcp_1`` cells, and 98.5% of flops sit behind at least one (*Thirteenth full pass*, without the 86 spare flops, whose clocks are tied low). The flops outside them are the root gates' enable registers, the reset and crossing synchronizers, the requests between units, the SPI bit counter and the message port's valid and write pointer on the divided clock (*Own sign-off checks*). The registers sit under 0, 1, 2 and 3 gates in the numbers 97, 661, 3,437 and 2,367, or 2.23 gates on average (*Thirteenth full pass*). A memory's clock comes through its own bank or read gate, and so through fewer gates than the registers that feed it.
+Every unit clock is gated in three levels, as *Dongola specification*, section *Units and connections*, describes: a root gate for each unit, a gate for each lane or engine, and a gate for each pipeline stage. The gates are ``sg13g2_slgcp_1`` cells, and 98.5% of flops sit behind at least one (*Thirteenth* and *Fourteenth full pass*, without the 86 and 87 spare flops, whose clocks are tied low). The flops outside them are the root gates' enable registers, the reset and crossing synchronizers, the requests between units, the SPI bit counter and the message port's valid and write pointer on the divided clock (*Own sign-off checks*). The registers sit under 0, 1, 2 and 3 gates in the numbers 97, 661, 3,437 and 2,367, or 2.23 gates on average (*Thirteenth full pass*). A memory's clock comes through its own bank or read gate, and so through fewer gates than the registers that feed it.
 
 A root gate's clock arrives early, near the top of the tree, while the flop that drives its enable sits at the full insertion delay of the registers. The enable therefore has only a period less that difference to settle, so most enables come straight from a flop. The interrupt status gate of ``u_registers`` is the exception: its enable passes eleven cells from ``u_message``'s event kind, and it kept 1.34 ns of gating setup on a clock tree stage database of the new tree. Sign-off times this gating check like any setup path.
 
@@ -567,7 +567,7 @@ Chains
 
 Synthesis maps every flop to a scan flop (``sg13g2_sdfrbpq_1``), and the scan stage stitches them after placement into four chains between the ``scan_in[3:0]`` and ``scan_out[3:0]`` pads on the north edge. ``scan_en`` reaches the scan enable of every flop through the buffers that the stage's design repair adds. With ``test_mode`` high every clock gate is open, every register runs on ``clk`` and every reset follows ``rst_n``.
 
-.. list-table:: Chains in *Thirteenth full pass*
+.. list-table:: Chains in *Fourteenth full pass*
    :header-rows: 1
 
    * - chain
@@ -577,13 +577,13 @@ Synthesis maps every flop to a scan flop (``sg13g2_sdfrbpq_1``), and the scan st
    * - 1
      - 1,641
    * - 2
-     - 1,640
+     - 1,641
    * - 3
-     - 1,640
+     - 1,641
    * - all
-     - 6,562
+     - 6,564
 
-The chains are balanced within one flop, and a full load or unload takes 1,641 shift cycles, 65.6 us at 25 MHz. The scan shift simulation (``make scan-shift``) shifts random bits through every chain of the final database and finds each bit at its ``scan_out`` after the chain's length. It passed in *Thirteenth full pass*.
+The chains are balanced within one flop, and a full load or unload takes 1,641 shift cycles, 65.6 us at 25 MHz. Release 1.3 has two flops more than release 1.2, whose chains held 1,641, 1,641, 1,640 and 1,640 flops. The scan shift simulation (``make scan-shift``) shifts random bits through every chain of the final database and finds each bit at its ``scan_out`` after the chain's length. It passed in *Fourteenth full pass*.
 
 Stitching order
 ~~~~~~~~~~~~~~~
@@ -711,7 +711,7 @@ The spare cells are placed FIRM, so no later stage moves them, and detailed plac
 
 The scan stage leaves out every cell whose name starts with ``spare_``, so the chains and their 43 lockup latches are the same as without spares. The floorplan check, the scan shift simulation, the clock gating script and the spare map tell a used spare from an unused one by its connections (``scripts/spares.py``): a spare is unused while each input is open or on a net driven only by a tie cell and no output drives anything. They leave out the unused ones, print how many, and treat a used spare as any other cell, so a spare flop that a change connects must be in a chain and counts in the gated share. The clock gating script gives the gated share both without the unused spare flops, which is the figure that is judged, and with them, where they count as ungated. The spares' leakage is in the power figures.
 
-.. list-table:: Spare groups in *Thirteenth full pass*, by the spare stage's rows
+.. list-table:: Spare groups in *Fourteenth full pass*, by the spare stage's rows
    :header-rows: 1
 
    * - band
@@ -723,11 +723,11 @@ The scan stage leaves out every cell whose name starts with ``spare_``, so the c
    * - 3
      - 11
    * - east end
-     - 23
+     - 24
    * - all
-     - 86, with 1,462 cells and 18,725 um2, 2.03% of the standard-cell area of the final database
+     - 87, with 1,479 cells and 18,942 um2, 2.06% of the standard-cell area of the final database
 
-Four of the groups were added beside registers that the grid left more than 180 um from a group. The farthest register of any unit is 179.5 um from a complete group on the final database (``u_message``). ``make spare-map`` writes ``doc/spare_map.rst`` from the final database. It sorts the groups into bands by the band limits of ``make band-report``, so a group of the east end that lies level with band 2 or 3 counts there (13, 41, 12 and 20 groups). It lists every group with its band, its centre and whether it is still complete, the cells by kind with their area, and for every unit the largest distance from its registers to a complete group. A group is complete when all 17 of its cells are present and none is in use, and only complete groups count in the distances. You can point it at another database with ``SPARE_MAP_DB`` and write the map elsewhere with ``SPARE_MAP``.
+Five of the groups were added beside registers that the grid left more than 180 um from a group (four in release 1.2, which had 86 groups). The farthest register of any unit is 170.4 um from a complete group on the final database (``u_channel_manager`` and ``u_decoder``; 179.5 um in release 1.2). ``make spare-map`` writes ``doc/spare_map.rst`` from the final database. It sorts the groups into bands by the band limits of ``make band-report``, so a group of the east end that lies level with band 2 or 3 counts there (13, 41, 12 and 21 groups). It lists every group with its band, its centre and whether it is still complete, the cells by kind with their area, and for every unit the largest distance from its registers to a complete group. A group is complete when all 17 of its cells are present and none is in use, and only complete groups count in the distances. You can point it at another database with ``SPARE_MAP_DB`` and write the map elsewhere with ``SPARE_MAP``.
 
 Taking a spare in an ECO
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -751,7 +751,7 @@ Patch
 
 The patch is the list of connections in ``eco/read_clears.txt``, read from the release 1.2 netlist. Each drop counter's clear is one net, the output of a NOR2 of the inverted write strobe (``_26_``) and the inverted address decode, and it drives both the counter's clock gate enable and its data select. One new strobe, ``not (register_request and (register_write or READ_CLEARS))``, replaces ``_26_`` at the three NOR2 gates. Bit 2 of the read mux is 0 at the ``CONTROL`` address in release 1.2, so a mux that selects ``READ_CLEARS`` there is enough.
 
-.. list-table:: Spares of release 1.3, all from group ``spare_5_5`` beside the register unit's decode
+.. list-table:: Spares of the metal-only change, all from group ``spare_5_5`` beside the register unit's decode
    :header-rows: 1
 
    * - spare

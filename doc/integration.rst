@@ -1,12 +1,12 @@
 Dongola integration
 ===================
 
-Dongola demodulates and decodes Argos-3 high-data-rate bursts for a satellite data-collection instrument (see *Dongola specification*). It is a square IHP SG13G2 die with a ring of 75 wire-bond pads, 55 for signals and 20 for supplies. This document is written for you if you place the chip on a package and a board, bring it up or test it. The pins, registers and data formats are given in *Dongola interface*, and only what integration adds to them is given here. The chip is release 1.3, a change in metal only on the base layers of release 1.2 (section *Release 1.3*). Figures come from *Thirteenth full pass* (commit fb64608), the clean run of release 1.2, unless another source is named. The base layers hold 86 groups of spare cells for changes in metal only, which *Dongola implementation*, section *Spare cells*, describes and ``doc/spare_map.rst`` maps.
+Dongola demodulates and decodes Argos-3 high-data-rate bursts for a satellite data-collection instrument (see *Dongola specification*). It is a square IHP SG13G2 die with a ring of 75 wire-bond pads, 55 for signals and 20 for supplies. This document is written for you if you place the chip on a package and a board, bring it up or test it. The pins, registers and data formats are given in *Dongola interface*, and only what integration adds to them is given here. The chip is release 1.3, laid out anew from its RTL (section *Release 1.3*). Figures come from *Fourteenth full pass* (commit b7f18f0), the clean run of release 1.3, unless another source is named. The base layers hold 87 groups of spare cells for changes in metal only, which *Dongola implementation*, section *Spare cells*, describes and ``doc/spare_map.rst`` maps.
 
 Outline
 -------
 
-The die is 2,736.72 um square and the core 2,026.08 um square (*Thirteenth full pass*). The core side is 67 steps of 30.24 um, chosen for a starting utilization of 53%, and is fixed in the floorplan. Around it, each edge holds these bands, from the die edge inward, as ``flow/floorplan.tcl`` sets them:
+The die is 2,736.72 um square and the core 2,026.08 um square (*Fourteenth full pass*). The core side is 67 steps of 30.24 um, chosen for a starting utilization of 53%, and is fixed in the floorplan. Around it, each edge holds these bands, from the die edge inward, as ``flow/floorplan.tcl`` sets them:
 
 .. list-table::
    :header-rows: 1
@@ -72,7 +72,7 @@ The four rails run without a break round the ring, through every pad, corner and
 Analog keep-out
 ---------------
 
-A 300 um square in the core's north-east corner is kept for the analog group's temperature diode and process monitor. In the final database of *Thirteenth full pass* it spans (2,081.28, 2,081.40) to (2,381.28, 2,381.40) um, with its north and east edges on the core's edges. The flow leaves it as follows (``flow/floorplan.tcl``, ``flow/grid.tcl`` and ``flow/finish.tcl``):
+A 300 um square in the core's north-east corner is kept for the analog group's temperature diode and process monitor. In the final database of *Fourteenth full pass* it spans (2,081.28, 2,081.40) to (2,381.28, 2,381.40) um, with its north and east edges on the core's edges. The flow leaves it as follows (``flow/floorplan.tcl``, ``flow/grid.tcl`` and ``flow/finish.tcl``):
 
 - No cell, row or Metal1 rail lies in it. A placement blockage and a routing blockage on each of Metal1 to Metal5 cover the whole square.
 - TopMetal1 and TopMetal2 cross it with the core grid's straps only: four VDD and four VSS straps on each layer, 2.2 um wide, alternating every 37.8 um, with vias where straps of one net cross. Routing blockages fill the space between the straps, so no signal crosses the square.
@@ -171,7 +171,7 @@ Strobes that arrive while BIST runs are dropped and counted in ``STROBE_DROPS``.
 Scan test
 ---------
 
-The chip has four scan chains from ``scan_in[3:0]`` to ``scan_out[3:0]``, of 1,641, 1,641, 1,640 and 1,640 flops (*Thirteenth full pass*, ``scripts/scan_shift.py``), so one load takes 1,641 shift cycles, 65.6 us at 40 ns. Lockup latches join the clock trees along the chains and add no shift cycle. Hold ``test_mode`` high for the whole test. It puts every register on ``clk``, opens every clock gate and takes every reset straight from ``rst_n``. Hold ``rst_n`` high through shift and capture, and change it only while ``clk`` is stopped.
+The chip has four scan chains from ``scan_in[3:0]`` to ``scan_out[3:0]``, of 1,641 flops each (*Fourteenth full pass*, ``scripts/scan_shift.py``), so one load takes 1,641 shift cycles, 65.6 us at 40 ns. Lockup latches join the clock trees along the chains and add no shift cycle. Hold ``test_mode`` high for the whole test. It puts every register on ``clk``, opens every clock gate and takes every reset straight from ``rst_n``. Hold ``rst_n`` high through shift and capture, and change it only while ``clk`` is stopped.
 
 The tester times every functional pin against ``clk`` at its pin (*Dongola interface*, section "Pins"):
 
@@ -200,12 +200,12 @@ The tester times every functional pin against ``clk`` at its pin (*Dongola inter
      -
      - the first shift edge comes no sooner than 40 ns later
 
-``scan_en`` reaches every scan flop within 6.8 ns of its pin at the slow corner, setup time included (*Release 1.3 trials*), so one capture period on each side of the capture edges covers it at every corner. A strobe one capture period after each edge does not fit, because over the corners the outputs settle between 3.7 and 12.5 ns after the edge at the ``clk`` pin. The constraints of modes ``shift`` and ``capture`` give the reasons in full.
+``scan_en`` reaches every scan flop within 6.6 ns of its pin at the slow corner, setup time included (*Fourteenth full pass*), so one capture period on each side of the capture edges covers it at every corner. A strobe one capture period after each edge does not fit, because over the corners the outputs settle between 3.7 and 12.5 ns after the edge at the ``clk`` pin. The constraints of modes ``shift`` and ``capture`` give the reasons in full.
 
 Port budgets
 ------------
 
-These are the external delays that ``constraints/dongola.sdc`` sets in modes ``func`` and ``bist``, and that the chip meets at every corner (*Thirteenth full pass*). For an input, the maximum is the latest time after the clock edge at the chip's pin at which the board's signal settles, and the minimum the earliest at which it may change. For an output, the maximum is the time that the chip leaves to the board and the receiver before the next clock edge at the chip's pin, and the minimum is the hold that the receiver may ask for.
+These are the external delays that ``constraints/dongola.sdc`` sets in modes ``func`` and ``bist``, and that the chip meets at every corner (*Fourteenth full pass*). For an input, the maximum is the latest time after the clock edge at the chip's pin at which the board's signal settles, and the minimum the earliest at which it may change. For an output, the maximum is the time that the chip leaves to the board and the receiver before the next clock edge at the chip's pin, and the minimum is the hold that the receiver may ask for.
 
 .. list-table::
    :header-rows: 1
@@ -250,7 +250,7 @@ The message port is source-synchronous. ``msg_clk`` leaves the chip through its 
 
 For each output, the table gives the latest time after the edge at which the new value is valid and the earliest time at which the old value changes. For ``msg_ready``, it gives how long before the edge your signal must settle and how long after the edge it must hold. A negative hold means that ``msg_ready`` may change that long before the edge. The figures include the on-chip derates of the constraints and the 10 pF board load. They leave out the clock uncertainty of the constraints (1.0212 ns for setup and 0.05 ns for hold), because it is a margin of the budget and not a delay of the chip.
 
-The table comes from sign-off's timing of *Thirteenth full pass* (commit fb64608). Sign-off's output hold of the message port at the fast corner is +0.170 ns in release 1.2 (``msg_valid``), against +0.013 ns in release 1.1, where the ``msg_clk`` pad hung below two tree levels of its own (*Twelfth full pass*, section *Message port hold at the fast corner*). It now hangs from one buffer beside the message clock mux, as in release 1.0. Check your receiver's hold time and the board's skew between ``msg_clk`` and ``msg_data`` against this figure. Sign-off's reports give the slack of the message paths but the arrival times of only the worst few, so ``scripts/message_timing.py`` times the message port again in OpenSTA from the same final database, the parasitics that sign-off extracted and the same constraints in mode ``func``, one corner at a time. It fails unless its slack on every message path agrees with sign-off's within 1 ps. Run ``make message-timing`` to rebuild the table from a finished build.
+The table comes from sign-off's timing of *Fourteenth full pass* (commit b7f18f0). Sign-off's output hold of the message port at the fast corner is +0.178 ns in release 1.3 (``msg_data[2]``) and was +0.170 ns in release 1.2, against +0.013 ns in release 1.1, where the ``msg_clk`` pad hung below two tree levels of its own (*Twelfth full pass*, section *Message port hold at the fast corner*). It now hangs from one buffer beside the message clock mux, as in release 1.0. Check your receiver's hold time and the board's skew between ``msg_clk`` and ``msg_data`` against this figure. Sign-off's reports give the slack of the message paths but the arrival times of only the worst few, so ``scripts/message_timing.py`` times the message port again in OpenSTA from the same final database, the parasitics that sign-off extracted and the same constraints in mode ``func``, one corner at a time. It fails unless its slack on every message path agrees with sign-off's within 1 ps. Run ``make message-timing`` to rebuild the table from a finished build.
 
 .. include:: message_timing.rst
 
@@ -264,7 +264,7 @@ Release 1.3 changes release 1.2 in four ways that a user of the chip can see:
 - A datapath reset, including the one that ends BIST, moves ``msg_valid`` and ``msg_data`` only just after a rising ``msg_clk`` edge (*Dongola interface*, section "Resets"). In release 1.2 they could fall 8.51, 17.02 or 25.53 ns after the edge, inside your receiver's setup window.
 - ``scan_en`` has a timing in capture (section *Scan test*).
 
-Release 1.3 is laid out anew from its RTL, so every mask is made again. The pinout, the pad order, the die and core outline, the analog keep-out square, the macro places and the supply pads are those of release 1.2, and so are the reset value of every register and the ``ID`` value 0xD06A. To tell release 1.3 from release 1.2, write bit 2 of ``CONTROL`` and read it back. The chain lengths of section *Scan test*, the hand-off views and the tables in this document and beside it are taken from the release 1.3 database once release 1.3 is made. Until then they are those of release 1.2.
+Release 1.3 is laid out anew from its RTL, so every mask is made again. The pinout, the pad order, the die and core outline, the analog keep-out square, the macro places and the supply pads are those of release 1.2, and so are the reset value of every register and the ``ID`` value 0xD06A. To tell release 1.3 from release 1.2, write bit 2 of ``CONTROL`` and read it back. The chain lengths of section *Scan test*, the hand-off views and the tables in this document and beside it are taken from the release 1.3 database (*Fourteenth full pass*, *Release 1.3*).
 
 Hand-off views
 --------------
@@ -304,7 +304,7 @@ Power is computed by sign-off's power check on the final netlist with extracted 
 
 Core power counts every cell and memory inside the pad ring, and the limits compare core power only. The chip's total adds the pad cells. The static IR drop is computed on VDD and on VSS at the core power of full load, with each rail fed at its six core pads. The requirement is a drop under 2% of the supply at 1.25 times full-load power, so the limit at full-load power is 1.6% (``signoff/dongola.limits.toml``). Drops at partial load and idle are not computed, since they are lower. The breakdown by cell group and the worst points of the grid are in *Power and IR drop*.
 
-.. list-table:: Power and static IR drop, *Thirteenth full pass* (commit fb64608)
+.. list-table:: Power and static IR drop, *Fourteenth full pass* (commit b7f18f0)
    :header-rows: 1
 
    * - load
@@ -316,30 +316,30 @@ Core power counts every cell and memory inside the pad ring, and the limits comp
      - static IR drop, VDD and VSS
    * - full load
      - ``workload``
-     - 29.10
+     - 28.80
      - 100%
      -
-     - 32.79
-     - 5.58 mV (0.465%) on each rail; 6.98 mV (0.58%) at 1.25 times, scaled
+     - 32.48
+     - VDD 5.66 mV (0.471%), VSS 5.38 mV (0.449%); 7.07 mV (0.59%) on VDD at 1.25 times, scaled
    * - partial load
      - ``partial``
-     - 2.89
-     - 9.9%
+     - 2.76
+     - 9.6%
      - under 30%
-     - 6.56
+     - 6.42
      - not computed
    * - idle
      - ``idle``
-     - 2.40
-     - 8.3%
+     - 2.28
+     - 7.9%
      - under 15%
-     - 6.07
+     - 5.94
      - not computed
 
 Not signed off, or only estimated
 ---------------------------------
 
-*Thirteenth full pass*, one clean ``make signoff`` of commit fb64608, ends SIGNOFF PASS, and ``signoff run --release`` on its databases also passes (*Release 1.2*). Sign-off does not cover everything that integration depends on. These items are open, or rest on estimates:
+*Fourteenth full pass*, one clean ``make signoff`` of commit b7f18f0, ends SIGNOFF PASS, and ``signoff run --release`` on its databases also passes (*Release 1.3*). The flow's own final timing check in that run found two register paths under its 0.1 ns margin of setup slack, at +0.080 and +0.090 ns at the slow corner, which sign-off reads alike and passes. Sign-off does not cover everything that integration depends on. These items are open, or rest on estimates:
 
 - Power is an estimate for the typical corner alone. The activity comes from a simulation without cell delays, so glitch power is left out, and the workloads are the testbench's, not the instrument's.
 - The IR drop is static and covers VDD and VSS only. IOVDD and IOVSS, dynamic drop and current density are not analysed, and the pad cells' own current is left out. The figure at 1.25 times full load is the full-load figure scaled, not a separate analysis.
@@ -348,8 +348,8 @@ Not signed off, or only estimated
 - The memories' fast corner is their -55 C Liberty, because the kit has no -40 C view (``flow/setup.tcl``).
 - The keep-out square is empty in every check that ran. The merged chip with the analog layout is not checked.
 - No test patterns and no fault coverage are part of the hand-off. ``scripts/scan_shift.py`` shows that every chain shifts, not what the patterns detect.
-- Sign-off's antenna check passes. The stricter copy of the kit's antenna deck described in sign-off's help on closing found one net at a cumulative ratio of 200.9 against 200 on the GDS of *Thirteenth full pass*, at ``u_message.g_slot[17].u_gate``, which those notes allow to stand up to 220 (*Release 1.2*). It found none in release 1.1.
-- The memory clock leads of release 1.2 fall short of their aim at the sample banks (+0.255 ns slow and -0.010 ns fast at bank 3 against its earliest feeder). Sign-off's hold check passes in every mode and corner, with buffers on 39 memory input pins, so this is a margin, not a failure (*Thirteenth full pass*, section *Margins*).
+- Sign-off's antenna check passes. The stricter copy of the kit's antenna deck described in sign-off's help on closing marks two places on the GDS of *Fourteenth full pass*, both under the 220 that those notes allow to stand: the gate inputs of ``u_detector.u_lane3.u_bins.u_collar._76_`` at a cumulative ratio of 200.5 against 200, and two gate areas at (547.2, 505.2) to (547.2, 507.8) um, inside the outline of sample bank 0's macro, at 213.7 (*Release 1.3*). The net of the second was not traced. In release 1.2 it found one net, at 200.9, and in release 1.1 none.
+- The memory clock leads fall short of their aim of 0.5 ns slow and 0.2 ns fast: in release 1.3 the smallest is +0.228 ns slow and +0.006 ns fast, at lane 0's bin bank (port B, against ``u_bist.bist_control[15]``), and in release 1.2 it was +0.255 and -0.010 ns at sample bank 3. Sign-off's hold check passes in every mode and corner, with hold buffers on 51 memory input pins, so this is a margin, not a failure (*Fourteenth full pass*).
 - The flow repeats across machines: a clean ``make signoff`` of a375e2b on another machine, at another path, gave the same checksums as *Twelfth full pass* for all 32 stage files, from the synthesized netlist to the GDS, and ended SIGNOFF PASS (*Twelfth full pass*, section *Rebuilds*).
 - The Liberty views are timing models written by OpenSTA from the final netlist and parasitics. Their output delays carry neither the constraints' 1.05 derate nor the shortest path, so the fast model's clock-to-output is later than the chip's earliest (2.60 ns against 2.16 ns for ``spi_miso`` at 10 pF in release 1.1's views) and is optimistic for hold at the next level. The message port (``msg_clk``, ``msg_data``, ``msg_valid``, ``msg_ready``) has no arcs, because its clocks are generated inside the chip, and ``scan_en`` and ``test_mode`` have none in ``func``. Time the message port from *Dongola interface* and section *Message port timing*.
 - The RC corners of the SPEF views are one nominal extraction, with capacitance scaled by 1.12 for max and 0.88 for min (``flow/views_spef.tcl``).

@@ -86,7 +86,7 @@ Every signal pin has its own pad. Inputs use ``sg13g2_IOPadIn``. Outputs use ``s
 
 The sample and SPI clocks are asynchronous to ``clk``. The chip meets these budgets at the slow corner: sample inputs 13 ns after ``samp_clk``, message outputs valid 15 ns before the next ``msg_clk`` rising edge at the receiver and ``msg_ready`` 15 ns after it, SPI 40 ns each way.
 
-With ``test_mode`` high, the sample, SPI and message registers run on ``clk``, and the tester times every functional pin against ``clk`` at its pin. In scan shift (``scan_en`` high, ``clk`` at 40 ns) inputs change 10 ns after each rising edge and outputs are strobed 5 ns before the next one. In capture (``scan_en`` low, ``clk`` at 8.51 ns) inputs change half a period after the edge; the outputs are compared once, 15 ns after the last capture edge (``spi_miso``, which changes on the falling edge, 15 ns after the last falling edge), and the first shift edge comes no sooner than 40 ns after the last capture edge. Outputs that an earlier capture edge launched are not compared, and the values that the last shift edge launched are compared before the capture edge, as in shift. A strobe one capture period after each edge does not fit: over the corners the outputs settle between 3.7 and 12.5 ns after the ``clk`` pin's edge, since the 16 mA pads alone take 4.3 to 5.4 ns into the board load. ``msg_clk`` is ``clk`` itself in ``test_mode``; its delay through the pads spans more than a capture cycle over the corners, so the tester compares it in shift only. Change ``scan_en`` only at least one capture period (8.51 ns) away from every ``clk`` edge at its pin: fall after the last shift edge and before the first capture edge, and rise after the last capture edge. It reaches the last scan flop 6.4 ns after its pin at the slow corner, and 6.8 ns with that flop's setup time (*Release 1.3 trials*).
+With ``test_mode`` high, the sample, SPI and message registers run on ``clk``, and the tester times every functional pin against ``clk`` at its pin. In scan shift (``scan_en`` high, ``clk`` at 40 ns) inputs change 10 ns after each rising edge and outputs are strobed 5 ns before the next one. In capture (``scan_en`` low, ``clk`` at 8.51 ns) inputs change half a period after the edge; the outputs are compared once, 15 ns after the last capture edge (``spi_miso``, which changes on the falling edge, 15 ns after the last falling edge), and the first shift edge comes no sooner than 40 ns after the last capture edge. Outputs that an earlier capture edge launched are not compared, and the values that the last shift edge launched are compared before the capture edge, as in shift. A strobe one capture period after each edge does not fit: over the corners the outputs settle between 3.7 and 12.5 ns after the ``clk`` pin's edge, since the 16 mA pads alone take 4.3 to 5.4 ns into the board load. ``msg_clk`` is ``clk`` itself in ``test_mode``; its delay through the pads spans more than a capture cycle over the corners, so the tester compares it in shift only. Change ``scan_en`` only at least one capture period (8.51 ns) away from every ``clk`` edge at its pin: fall after the last shift edge and before the first capture edge, and rise after the last capture edge. It reaches the last scan flop 6.2 ns after its pin at the slow corner, and 6.6 ns with that flop's setup time (*Fourteenth full pass*).
 
 Sample port
 -----------

@@ -262,9 +262,9 @@ The signals between the units are these. A pulse is one ``clk`` cycle high.
 Size
 ----
 
-The chip holds about 38,300 cells with scan at four lanes, besides its pads and memories. Sign-off counts 38,310 in the synthesized netlist, unchanged since commit 26d8883. Scan swaps each flip-flop for its scan twin, so it adds area but no cells. These counts are those of release 1.2's RTL. Release 1.3 adds the ``CONTROL.READ_CLEARS`` bit and its clear term in the register unit by connecting spare cells that the base layers already hold, so it adds no cell to the layout.
+The chip holds about 38,300 cells with scan at four lanes, besides its pads and memories. Sign-off counts 38,301 in the synthesized netlist of release 1.3 (*Fourteenth full pass*), against 38,310 from commit 26d8883 to release 1.2. Scan swaps each flip-flop for its scan twin, so it adds area but no cells. Release 1.3's RTL adds the ``CONTROL.READ_CLEARS`` bit with its clear term and the message reset's flop on ``msg_clk``, and its mends change the tracker loop's dump count; with all of it the count is 9 cells lower.
 
-The earlier plan estimated 31,000 cells. The first synthesis of the whole chip (run record *First synthesis and the lane count*, sections *Count after the shared mixer* and *Decision*) counted 36,158 cells at four lanes and estimated about 41,900 at three and 50,400 at five, so four lanes came nearest the estimate and the estimate, not the lane count, was low. The channel manager (6,960 cells against 2,700 planned), the decoder's sync search and pair FIFO (about 5,000 cells that the estimate left out) and the tracker's mixer account for most of the difference. Later RTL changes, up to commit 26d8883, brought the count to 38,310. Sign-off's size ceiling of 62,000 cells is about 1.6 times this size.
+The earlier plan estimated 31,000 cells. The first synthesis of the whole chip (run record *First synthesis and the lane count*, sections *Count after the shared mixer* and *Decision*) counted 36,158 cells at four lanes and estimated about 41,900 at three and 50,400 at five, so four lanes came nearest the estimate and the estimate, not the lane count, was low. The channel manager (6,960 cells against 2,700 planned), the decoder's sync search and pair FIFO (about 5,000 cells that the estimate left out) and the tracker's mixer account for most of the difference. Later RTL changes, up to commit 26d8883, brought the count to 38,310, and release 1.3 to 38,301. Sign-off's size ceiling of 62,000 cells is about 1.6 times this size.
 
 Memory wrappers
 ---------------

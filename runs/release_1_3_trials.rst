@@ -96,4 +96,4 @@ Four of the project's own scripts ran on trial 4's final database and pass: ``sc
 Not run
 -------
 
-No clean ``make signoff`` of release 1.3 has run, so there is no recorded sign-off of it, no release run, and no hand-off tables or views from its database. The chip's own benches in ``tests/chip/`` run on RTL for coverage and mutants in CI; sign-off's gate simulation runs only the chip testbench.
+No clean ``make signoff`` of release 1.3 has run, so there is no recorded sign-off of it, no release run, and no hand-off tables or views from its database. (The clean run came after these trials: *Fourteenth full pass*, and the release in *Release 1.3*.) The chip's own benches in ``tests/chip/`` run on RTL for coverage and mutants in CI; sign-off's gate simulation runs only the chip testbench.
