@@ -44,7 +44,7 @@ Sign-off reads the same two paths at +0.0801 and +0.0901 ns in ``func`` at the s
 - ``weight_q[6]`` is launched by lane 2's ``negate_cosine_i`` and passes two long buffered wires (``wire24147`` with 0.39 ns, ``place19364`` with 0.55 ns).
 - ``append[0]`` is launched by the channel manager's ``half[3]`` and passes a chain of three wire buffers (``wire24199`` to ``wire24201``, 0.99 ns together).
 
-The last repair read ``append[0]`` at -0.046 ns on the second repair's wires. Its setup repair, with sizing and pin swaps only and a margin of 0.15 ns, resized 3 cells and swapped pins on 3, and ended with ``RSZ-0062`` (unable to repair all setup violations) and 3 endpoints under the margin, its worst being ``scan_lockup_0_2/D``, a lockup latch that reads 0 ns with time borrowing and that no sizing changes. The register-only repair with ``test_mode`` high resized 2 more cells. After routing, the two paths came out at +0.080 and +0.090 ns. The trials of c15a698 and f5493b4 on trial 1's databases had met the 0.1 ns margin with the same repair. The miss is listed in ``signoff/pending`` as ``final_setup_margin``; the next attempt would leave the latch endpoints out of the repair and let it buffer the long wires.
+The last repair read ``append[0]`` at -0.046 ns on the second repair's wires. Its setup repair, with sizing and pin swaps only and a margin of 0.15 ns, resized 3 cells and swapped pins on 3, and ended with ``RSZ-0062`` (unable to repair all setup violations) and 3 endpoints under the margin, its worst being ``scan_lockup_0_2/D``, a lockup latch that reads 0 ns with time borrowing and that no sizing changes. The register-only repair with ``test_mode`` high resized 2 more cells. After routing, the two paths came out at +0.080 and +0.090 ns. The trials of c15a698 and f5493b4 on trial 1's databases had met the 0.1 ns margin with the same repair. The miss is listed in ``signoff/pending`` as ``final_setup_margin``; a trial after the release that left the latch endpoints out of the repair is trial 6 of *Release 1.3 trials*.
 
 ``scan_en`` in capture
 ----------------------

@@ -219,4 +219,4 @@ The typical and fast models and the four SDC files read back as well. Each Liber
 Not run
 -------
 
-The Liberty and LEF views were not tried in a chip-level design. The chip's own benches of ``tests/chip/`` ran on RTL only. The memory lead was not attempted in this release, and the flow's own setup margin was attempted once (the 0.15 ns aim of the last repair).
+The Liberty and LEF views were not tried in a chip-level design. The chip's own benches of ``tests/chip/`` ran on RTL only. The memory lead was not attempted in this release, and the flow's own setup margin was attempted twice (the 0.15 ns aim of the last repair, and trial 6 of *Release 1.3 trials* after the release, not kept).

@@ -93,6 +93,17 @@ In ``test_mode`` the message registers run on ``clk`` at 8.51 ns, and every setu
 
 Four of the project's own scripts ran on trial 4's final database and pass: ``scripts/scan_shift.py`` (four chains of 1,641 flops with 43 lockup latches, every bit shifted through, 1,479 unused spare cells skipped), ``scripts/check_floorplan.py``, ``scripts/clock_gating.py`` (98.5% of flops behind a clock gate without the unused spare flops, three levels) and ``scripts/reset_xcheck.py`` (no unknown control output in 2,601 core cycles). The power ratios, clock tree and band reports did not run.
 
+Trial 6, after the release
+--------------------------
+
+*Fourteenth full pass* missed the flow's own 0.1 ns setup margin on two register paths (lane 2's ``weight_q[6]`` at +0.080 ns and ``append[0]`` at +0.090 ns), after the last repair had stopped with the lockup latches, which read 0 ns with time borrowing, as its worst endpoints. This trial left the latches' data pins out of the last repair's two setup repairs (a ``set_false_path -setup`` in that session only, taken off after them) and ran ``make eco-final finish final-timing`` on a copy of the fourteenth pass's second repair database. The first setup repair then resized 7 cells and ended at its 0.15 ns margin with no endpoint under it in its own view. On the wires routed after it, the final timing check read::
+
+    final slow: setup WNS 0.000 ns TNS 0.00 ns, hold WNS 0.191 ns TNS 0.00 ns
+    final fast: setup WNS 0.000 ns TNS 0.00 ns, hold WNS 0.076 ns TNS 0.00 ns
+    final: 1 register endpoints under the 0.1 ns setup margin: {u_core.u_detector.u_lane2.weight_q[6]$_DFF_PN0_/D} 0.07
+
+``append[0]`` came out over the margin, and ``weight_q[6]`` lost about 0.08 ns between the repair's view and the routed wires, on a path with two long buffered nets. The change was not kept, and sign-off did not run on this trial. It is the second attempt at the margin (``signoff/pending``, ``final_setup_margin``).
+
 Not run
 -------
 

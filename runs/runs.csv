@@ -37,3 +37,4 @@ release 1.3 trial 3 (eco-final finish final-timing with dummy loads moved on slo
 release 1.3 trial 4 (eco-final finish final-timing of c15a698 on trial 1's second repair database; full signoff run without --record),c15a698,GDS and full sign-off (slack fails in capture by 0.088 ns; exceptions fails on the lockup-output bound; the other finished checks pass),0.000 (latch borrowing; registers at least +0.1 in the flow extraction),0.00,+0.056 (fast; flow extraction),0,,4105000,,release_1_3_trials.rst
 release 1.3 trial 5 (eco-final finish final-timing of f5493b4 on trial 1's second repair database; signoff --only slack clocks electrical exceptions),f5493b4,GDS; final timing check and the four checks pass,0.000 (latch borrowing; registers at least +0.1 in the flow extraction),0.00,+0.028 (met in every mode and corner),0,,4105000,,release_1_3_trials.rst
 fourteenth full pass (one clean run; release 1.3),b7f18f0,GDS and full sign-off (SIGNOFF PASS; lock compared; own scripts pass; the final timing check failed on its 0.1 ns margin at +0.080 ns),0.000 (latch borrowing; registers +0.080),0.00,+0.064 (met in every mode and corner),0,0,4105000,38301,fourteenth_full_pass.rst
+release 1.3 trial 6 (after the release: eco-final finish final-timing on the fourteenth pass second repair database with the lockup latches left out of the last setup repairs; change not kept),b7f18f0 with a trial change to flow/eco_final.tcl,GDS; final timing check failed at +0.07 ns (weight_q[6]),0.000 (latch borrowing; registers +0.07),0.00,+0.076 (fast; flow extraction),,,4105000,38301,release_1_3_trials.rst

@@ -42,7 +42,7 @@ Every figure in the table below comes from *Fourteenth full pass*: one `make sig
 | scan chains, spare groups | 1,641/1,641/1,640/1,640 flops, 43 lockup latches; 86 groups | balanced within one flop; spares at most 2.5% | 1,641 flops in each, 43 lockup latches; 87 groups, 1,479 cells, 2.06%, farthest register 170.4 um, met |
 | die area, pad order, macro places | 7,489,636 um2 | unchanged | unchanged, met |
 
-The flow's own check asks for 0.1 ns of register setup in its own extraction, to cover a move of the worst endpoint between machines. The last repair took `append[0]` from -0.046 ns on the second repair's wires to +0.090 ns, by sizing and pin swaps only, and stopped short of its 0.15 ns aim with the lockup latches, which read 0 ns with time borrowing, as its worst endpoints; both paths run through long buffered wires. Sign-off's `slack` passes with them. The next attempt would leave the latch endpoints out of that repair and let it buffer these wires; it is the `final_setup_margin` row of `signoff/pending`. The before-and-after tables by power group and the run's other figures are in *Release 1.3* and *Fourteenth full pass*.
+The flow's own check asks for 0.1 ns of register setup in its own extraction, to cover a move of the worst endpoint between machines. The last repair took `append[0]` from -0.046 ns on the second repair's wires to +0.090 ns, by sizing and pin swaps only, and stopped short of its 0.15 ns aim with the lockup latches, which read 0 ns with time borrowing, as its worst endpoints; both paths run through long buffered wires. Sign-off's `slack` passes with them. A second attempt after the release, a trial that left the latch endpoints out of that repair, met the margin in the repair's own view, but `weight_q[6]` came out at +0.07 ns on the wires routed after it, so that change was not kept (*Release 1.3 trials*, trial 6). The next attempt would buffer the long wires or repair again on the routed wires; it is the `final_setup_margin` row of `signoff/pending`. The before-and-after tables by power group and the run's other figures are in *Release 1.3* and *Fourteenth full pass*.
 
 ## Targets and results of release 1.3
 
@@ -86,7 +86,7 @@ Closed in release 1.3: the three faults of the delivered design, each mended at 
 
 Open:
 
-- The flow's own final timing check misses its 0.1 ns register setup margin on two paths in release 1.3, +0.080 ns into lane 2's `weight_q[6]` and +0.090 ns into `append[0]`, which sign-off reads alike and passes. One attempt, the 0.15 ns aim of the last repair, was made; it is the `final_setup_margin` row of `signoff/pending` (section *Release 1.3* above).
+- The flow's own final timing check misses its 0.1 ns register setup margin on two paths in release 1.3, +0.080 ns into lane 2's `weight_q[6]` and +0.090 ns into `append[0]`, which sign-off reads alike and passes. Two attempts were made, the 0.15 ns aim of the last repair and trial 6 of *Release 1.3 trials*, which was not kept; it is the `final_setup_margin` row of `signoff/pending` (section *Release 1.3* above).
 - The memory lead target of release 1.2 is missed: +0.228 ns slow and +0.006 ns fast at lane 0's bin bank in release 1.3, +0.255 and -0.010 ns at sample bank 3 in release 1.2, against at least 0.5 and 0.2 ns. The first repair's lead step did not see the delay of its own clock repeaters once routed (*Thirteenth full pass*, section *Margins*). One attempt was made, in release 1.2; release 1.3 made none, as its job took no change but the mends. Hold buffers on memory inputs rose from 35 on 39 pins to 51 on 51 pins. It is the `memory_lead` row of `signoff/pending`.
 - The stricter antenna deck of `signoff help closing` marks two places on release 1.3's GDS, the gate inputs of `u_detector.u_lane3.u_bins.u_collar._76_` at a cumulative ratio of 200.5 and two gate areas inside the outline of sample bank 0's macro at (547.2, 505.2) to (547.2, 507.8) um at 213.7, against 200; its notes allow up to 220 to stand, and sign-off's antenna check passes. The net of the second mark was not traced. Release 1.2 had one net at 200.9 (*Release 1.3*).
 - The second repair's clock slew step (repeaters by slew alone at 0.19 ns, after the first repair's routing) has not been seen to act in a full run; its threshold comes from a rebuild of release 1.1 (*Thirteenth full pass*, section *Margins*).
