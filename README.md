@@ -37,8 +37,8 @@ Every figure in the table below comes from *Fourteenth full pass*: one `make sig
 | memory lead, slow / fast (`make clock-tree`) | +0.255 / -0.010 ns | at least 0.5 / 0.2 ns (release 1.2) | +0.228 / +0.006 ns at lane 0's bin bank, port B (earliest feeder `u_bist.bist_control[15]`), missed, listed (`memory_lead`) |
 | synthesized cells, standard-cell area | 38,310; 921,684 um2 | about 38,300 | 38,301; 921,654 um2, met |
 | core power at full load (typical), with pads | 29.10 mW, 32.79 mW | idle under 15%, partial under 30% | 28.80 mW, 32.48 mW; partial 2.76 mW (9.6%), idle 2.28 mW (7.9%), met |
-| clock network power at full load | 7.58 mW | at most 8.0 mW (release 1.2) | 7.35 mW, met |
-| static IR drop at full load | 0.465% | under 1.6% | 0.471% (VDD 5.66 mV), met |
+| clock network power at full load, typical corner (1.20 V, 25 C) | 7.58 mW | at most 8.0 mW (release 1.2) | 7.35 mW, met |
+| static IR drop at full load, typical corner (1.20 V, 25 C) | 0.465% | under 1.6% | 0.471% (VDD 5.66 mV), met |
 | scan chains, spare groups | 1,641/1,641/1,640/1,640 flops, 43 lockup latches; 86 groups | balanced within one flop; spares at most 2.5% | 1,641 flops in each, 43 lockup latches; 87 groups, 1,479 cells, 2.06%, farthest register 170.4 um, met |
 | die area, pad order, macro places | 7,489,636 um2 | unchanged | unchanged, met |
 
